@@ -1,0 +1,33 @@
+# Echo canceller build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/echo_canceller.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all twiddle model-test lock bench function ci signoff-early clean-signoff
+
+all: ci
+
+# Generated twiddle table
+twiddle: rtl/twiddle_rom.svh
+
+rtl/twiddle_rom.svh: model/gen_twiddle_table.py
+	$(PYTHON) model/gen_twiddle_table.py
+
+# Model tests
+model-test:
+	$(PYTHON) model/run_tests.py
+
+# Lock, design and bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+# Lock, design, bench and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+include flow/flow.mk
+
+# Continuous integration
+ci: model-test function ci-flow

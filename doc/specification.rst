@@ -1,0 +1,524 @@
+Echo canceller specification
+============================
+
+The echo canceller removes the echo of the node's own downstream signal from
+one 96 MHz full-duplex upstream channel of a DOCSIS 4.0 fiber-node PHY. It
+receives each upstream window as 2,048 subcarriers from the upstream FFT,
+subtracts an estimate of the echo built from the downstream time samples, and
+passes the cleaned subcarriers to the demapper. The estimate is a
+per-subcarrier complex coefficient times the spectrum of the downstream
+reference as the window sees it, plus a correction for the window's leading
+edge, where the echo is not cyclic. The coefficients adapt by complex LMS.
+
+The block is the level ``echo_canceller``, hardened flat in ASAP7 with ten
+256 x 128 SRAMs. Its core clock runs at 1.024 GHz, ten times the channel's
+sample rate of 102.4 Msps, and its control port at 512 MHz. The node chip
+carries six instances, one for each 96 MHz channel of the 108 to 684 MHz
+full-duplex band.
+
+This document is the reference for the RTL, the bit-exact model
+(``model/``) and the testbench. What is seen at the ports and registers is
+specified in the interface document (``doc/interface.rst``). Where the two
+differ, the interface document wins for port behaviour and this one for
+arithmetic.
+
+Function
+--------
+
+Notation
+~~~~~~~~
+
+Let N = 2,048 and x[i] the downstream reference samples, counted from 0 at the
+first reference transfer after a core reset. A window starts at reference
+sample s, given by its descriptor. G is the edge length, one of 0 (no
+correction), 16, 32, 64 or 128. A complex value has a 16-bit two's-complement
+real part I and imaginary part Q. Samples, spectra and twiddles are Q1.15
+fractions; coefficients are Q2.14.
+
+For each window the transform engine computes three spectra, each the scaled
+DFT F{v}[k] = DFT(v)[k] / N:
+
+============ ==========================================================
+Spectrum     Input sequence v[n], n = 0 .. N-1
+============ ==========================================================
+A, reference x[s+n]
+B, edge      g[m] d[m] for n = N-G+m, m = 0 .. G-1, and 0 elsewhere
+R, residual  (1 - g[m]) d[m] for n = N-G+m, and 0 elsewhere
+============ ==========================================================
+
+Here d[m] = x[s-G+m] - x[s+N-G+m] replaces the end of the cyclic window by the
+samples just before the window, which is what a linear echo sees at the window
+start, and g[m] = (2m+1) / (2G) is a linear taper. B + R carries the whole
+difference d.
+
+The canceller and updater then work on each received subcarrier Y[k]:
+
+* S[k] = A[k] + B[k], the reference with the windowed edge correction.
+* E[k] = Y[k] - C[k] S[k], the cleaned subcarrier, which leaves the block.
+* C[k] = C[k] + mu E[k] conj(S[k] + R[k]), unless the coefficients are frozen.
+  The error is the residual E, and the regressor is the full correction S + R.
+
+The step is mu = 2^(K - step) with K = 11 and a 4-bit register ``step``
+(0 to 15). The spectra carry the 1/N scale, so E|A|^2 for a reference at
+-12 dBFS on each of I and Q is 2 x 0.25^2 / 2,048 = 6.1e-5, about 2^-14. The
+normalized step mu E|A|^2 is then 2^(-3-step), from 2^-3 at step 0 to 2^-18 at
+step 15. The default step is 3, a normalized step of 2^-6.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rounding in the block is to nearest with ties to even (RNE), applied to
+an exact two's-complement integer, and every saturation clips to the range of
+the stated width. For an integer z and a shift q > 0, rne(z, q) is
+floor(z / 2^q) plus one when the remainder exceeds 2^(q-1), or equals it and
+the floor is odd. sat16 clips to -32,768 .. 32,767.
+
+Transform
+~~~~~~~~~
+
+Each transform runs six passes in place on one 2,048-sample buffer:
+five radix-4 decimation-in-frequency passes and one radix-2 pass.
+
+===== ======== ================ ===========================================
+Pass  Radix    Span L (samples) Butterfly inputs (positions)
+===== ======== ================ ===========================================
+1     4        2,048            n, n+512, n+1024, n+1536
+2     4        512              n, n+128, n+256, n+384
+3     4        128              n, n+32, n+64, n+96
+4     4        32               n, n+8, n+16, n+24
+5     4        8                n, n+2, n+4, n+6
+6     2        2                n, n+1
+===== ======== ================ ===========================================
+
+A radix-4 butterfly of pass p takes inputs a0..a3 from positions n + i L/4
+(i = 0..3), where n runs over the positions whose offset j = n mod L lies
+below L/4. It computes, exactly:
+
+* t0 = a0 + a2, t1 = a0 - a2, t2 = a1 + a3, t3 = a1 - a3 (17 bits)
+* y0 = t0 + t2, y2 = t0 - t2, y1 = t1 - j t3, y3 = t1 + j t3 (18 bits),
+  where -j (u + jv) = v - ju
+* for k = 1, 2, 3, the product z_k = y_k w(e_k) with the twiddle of exponent
+  e_k = k j (N / L) mod N. Each part is two 18 x 16 products and their sum or
+  difference (35 bits), at a scale of 2^-15.
+
+Output k goes back to position n + k L/4, as
+sat16(rne(y0, 2)) for k = 0 and sat16(rne(z_k, 17)) for k = 1..3. The shift of
+17 is the twiddle's 15 fraction bits and the pass's scale of 1/4, so each pass
+rounds once.
+
+The radix-2 butterfly of pass 6 takes a0 and a1 from positions n and n+1
+(n even), and writes sat16(rne(a0 + a1, 1)) to n and sat16(rne(a0 - a1, 1)) to
+n+1. It has no twiddle.
+
+After pass 6, frequency k sits at position p(k), the digit reversal of k:
+bits 10:9 of p are bits 1:0 of k, bits 8:7 are k[3:2], bits 6:5 are k[5:4],
+bits 4:3 are k[7:6], bits 2:1 are k[9:8], and bit 0 is k[10].
+
+Twiddles
+~~~~~~~~
+
+The twiddle of exponent e (0 <= e < 2,048) is w(e) = cos(theta) - j sin(theta)
+with theta = 2 pi e / N, quantized from a table of 257 magnitudes for the first
+octant:
+
+* C[i] = min(round(32768 cos(2 pi i / N)), 32767) and
+  S[i] = min(round(32768 sin(2 pi i / N)), 32767) for i = 0..256,
+  rounded half up (no value falls on a tie).
+* With octant o = e[10:8], index i = e[7:0] and i' = 256 - i:
+
+  ====== ============ ============
+  o      cos(theta)   sin(theta)
+  ====== ============ ============
+  0      C[i]         S[i]
+  1      S[i']        C[i']
+  2      -S[i]        C[i]
+  3      -C[i']       S[i']
+  4      -C[i]        -S[i]
+  5      -S[i']       -C[i']
+  6      S[i]         -C[i]
+  7      C[i']        -S[i']
+  ====== ============ ============
+
+The twiddle's real part is the cosine and its imaginary part the negated sine.
+The value 1 is held as 32,767, so w(0) is 1 - 2^-15. This costs about -90 dB
+and keeps the multipliers free of a bypass. The table is generated by
+``model/gen_twiddle_table.py`` into ``rtl/twiddle_rom.svh``.
+
+Edge inputs
+~~~~~~~~~~~
+
+In the first pass of B and R, the nonzero inputs are formed per part (I and Q
+separately) from the 17-bit exact difference d[m]:
+
+* B: v = sat16(rne(d[m] (2m+1), log2(2G)))
+* R: v = sat16(rne(d[m] (2G-2m-1), log2(2G)))
+
+With G = 0 both transforms have only zero inputs and give zero spectra. The
+engine still runs their passes, so that the timing of a window never depends
+on G.
+
+Sum
+~~~
+
+The last pass of B adds the finished A: each output of B's radix-2 butterfly
+(already rounded and saturated) is added to A at the same position, and
+S = sat16(A + B) is written over A.
+
+Canceller
+~~~~~~~~~
+
+The estimate is formed ahead of the subcarrier, per part, from the Q2.14
+coefficient and the Q1.15 spectrum:
+
+* real: est_I = rne(C_I S_I - C_Q S_Q, 14), imag: est_Q = rne(C_I S_Q + C_Q S_I, 14)
+
+Each is an exact 19-bit value at a scale of 2^-15. The cleaned subcarrier is
+E = sat16(Y - est) per part. A subcarrier of a burst that is not cancelled
+leaves unchanged.
+
+Updater
+~~~~~~~
+
+With U = S + R (17 bits per part, not saturated) and the cleaned E:
+
+* P_I = E_I U_I + E_Q U_Q and P_Q = E_Q U_I - E_I U_Q (exact, 35 bits, scale 2^-30)
+* C_new = sat16(C + rne(P, 5 + step)) per part
+
+The shift 5 + step is mu = 2^(11 - step) applied to the full-width product,
+rounded once into Q2.14. When ``freeze`` is set, no coefficient is written.
+Step and freeze are captured at the first subcarrier of each burst, and held
+for the whole burst.
+
+Echo channels and defaults
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is designed for two echo channels, both of which the float model in
+``model/channels.py`` applies to a reference of random 4,096-QAM symbols at
+-12 dBFS with a cyclic prefix of 256 samples:
+
+* short: a single path of gain 0.5 with a delay of 40 samples, the coupler and
+  amplifier leakage at the node;
+* dispersive: the short path plus an exponentially decaying tail of 300
+  samples at -20 dB, from reflections on the coax plant.
+
+The default edge length and the cancellation on each channel with the
+correction on and off are given in the table below, from the model test
+``model/test_channels.py``. The default edge length is the one with the best
+cancellation on the dispersive channel that costs the short channel no more
+than 1 dB.
+
+.. table:: Cancellation by edge length (float model, converged coefficients)
+
+   ============ ============ ================ =====================
+   Edge length  Short (dB)   Dispersive (dB)  Remark
+   ============ ============ ================ =====================
+   0            see model    see model        correction off
+   64           see model    see model        default
+   ============ ============ ================ =====================
+
+The quantized model converges at the default step within a few hundred
+windows (``model/test_convergence.py``).
+
+Memories
+--------
+
+Every memory is a ``fakeram_256x128``: single port, 256 rows of 128 bits, one
+read or one write a cycle, read data in the cycle after the read, no write
+mask. A row holds four 32-bit words in lanes 0 to 3 (lane l at bits
+32l+31 .. 32l). A word holds I in bits 31:16 and Q in bits 15:0.
+
+============ ========= =================================== =========================================
+Instances    Content   Row mapping                          Macro and address
+============ ========= =================================== =========================================
+history 0-3  reference ring row q = (i mod 4096) >> 2,      macro q mod 4, address q >> 2
+                       lane i mod 4, for sample i
+working 0-3  X and Y   row r = p >> 2, lane p mod 4,        macro (ds(r) + b) mod 4, address 128 b + (r >> 2)
+                       for position p of buffer b
+coefficient  C         row j = k >> 2, lane k mod 4,        macro j mod 2, address j >> 1
+0-1                    for subcarrier k
+============ ========= =================================== =========================================
+
+ds(r) is the sum of the base-4 digits of the 9-bit row number,
+r[1:0] + r[3:2] + r[5:4] + r[7:6] + r[8]. Buffer X is b = 0 and Y is b = 1. The
+four rows of every butterfly group of every pass lie in four different macros,
+and the same row of X and Y lies in neighbouring macros.
+
+Every write is a whole row. A macro is never read and written in the same
+cycle, and read data is used only in the cycle after its read. The project's
+simulation model of the macro writes by replacement; the kit's model, which
+ORs each write into the old row, is never used.
+
+Engine schedule
+~~~~~~~~~~~~~~~
+
+Pass groups. A pass works on groups of four rows. In passes 1 to 4 a group is
+the rows r + i T (i = 0..3), with T = L / 16 and r mod 4T < T, so that each
+butterfly takes lane l of all four rows. In passes 5 and 6 a group is four
+consecutive rows 4c .. 4c+3. Groups are taken in increasing order of their
+first row.
+
+Width. ``ENGINE_WIDTH`` W is 4 or 8 samples a cycle. At W = 4 the engine
+reads one row and writes one row each cycle, and a group takes four cycles.
+At W = 8 it reads and writes two rows a cycle, taking the groups in pairs
+(groups 2h and 2h+1) over four cycles.
+
+Order within a group. In cycle c (0..3) of a group, counted from the start of
+the pass, the engine reads the row of the group that lies in macro c. At W = 8
+it reads, in the same cycle, the row of the first group in macro c and the row
+of the second group in macro c+1 (mod 4). In the pass that forms the sum, it
+orders by the macro of the X row.
+
+Writes. Each row read is written back exactly D cycles later, with
+D = 2 (mod 4). The reads of a cycle then use macros c and c+1, and the writes
+macros c+2 and c+3, so no macro sees two accesses in one cycle. A pass starts
+only when the last write of the previous pass has been made.
+
+Sum pass. The last pass of B reads, each cycle, one row of B (Y) and the row
+of A (X) at the same position, and writes S to X. At W = 8 this pass runs at
+one row per buffer per cycle, like W = 4, and takes 512 cycles.
+
+First passes. Pass 1 of A reads its rows from the history: a window row of
+four samples from s + 4r is two ring rows when s is not a multiple of 4, in
+neighbouring history macros. At W = 8 the two rows of a cycle are consecutive
+window rows, so the cycle reads at most three ring rows. Pass 1 of B and R has
+nonzero inputs only in the last G positions, which lie in the fourth row of a
+group, so it needs history reads only for those groups. It reads the low end
+x[s-G+m] in cycle 0 of the group and the high end x[s+N-G+m] in cycle 1,
+because the two ends lie 512 ring rows apart, in the same macros. All other
+rows of these passes are zero and need no read.
+
+Ring writes. A completed row of four reference samples is written to the
+history when its macro is not read by the engine in that cycle. The engine's
+reads never wait for a ring write.
+
+Bank check. The model's ``model/bank_check.py`` replays every pass of every
+transform cycle by cycle, at both widths, for every offset s mod 4,096 and
+every edge length, together with the burst reads, and fails on any macro with
+two accesses in one cycle.
+
+Transform time. At width W a pass issues 2,048 / W row groups of reads, then
+drains its pipeline (D cycles) before the next pass starts. With the engine's
+D = 22 and a 2-cycle gap, a pass takes 536 cycles at W = 4 and the eighteen
+passes of a window take 9,648 cycles. At W = 8 they take 17 x 280 + 536 =
+5,296 cycles.
+
+Window schedule
+---------------
+
+Window w closes at t. Its descriptor (``window_valid``, ``window_tag``,
+``window_offset``) arrives then, because the engine must start long before the
+upstream FFT delivers the subcarriers, one window period later. The period is
+(2,048 + CP) x 10 cycles, 21,440 to 23,040 cycles.
+
+In normal operation:
+
+1. While the burst of window w-1 arrives (2,048 subcarriers in natural order,
+   at most one per cycle), the canceller and updater read S and R of w-1 from
+   the working memory. Window w waits, because both buffers are in use.
+2. At the end of that burst both buffers are free. Once the reference samples
+   x[s-G] .. x[s+N-1] of window w are in the history, the engine computes A
+   in X, B in Y, forms S in X during B's last pass, and computes R in Y.
+3. S and R of window w then wait in the two buffers for burst w. The
+   canceller prefetches S, R and C and fills the estimate queue. Window w is
+   ready for its burst only once the queue holds its first estimates.
+
+Window states. A descriptor is accepted into a queue of two pending windows.
+The oldest pending window starts in the engine when the buffers are free and
+its samples are in the history. It then owns both buffers, first while it is
+computed and then while it is prepared, until its burst ends or it is
+dropped. Only one window owns the buffers at a time. The edge length G is
+captured when the window's first transform starts, and used for B, R and the
+history protection of that window.
+
+Bursts. A subcarrier starts a burst when it is the first after a core reset,
+the first after the previous burst ended, or carries a tag other than that of
+the burst in progress. A burst ends with its 2,048th subcarrier, or when a
+subcarrier with another tag starts the next burst. The index k of a subcarrier
+is its count within the burst, from 0. At its start a burst is cancelled if the
+window that owns the buffers is prepared, ready and carries the burst's tag.
+Otherwise it passes through unchanged, is not used for updates, and is
+counted.
+
+Tags. A tag a is at or before a tag b when (b - a) mod 256 < 128.
+
+End of a burst. When a burst ends, every window whose tag is at or before the
+burst's tag is released:
+
+* the window that owns the buffers, whether prepared or still being computed
+  (the engine abandons the window and drains its pipeline), which frees the
+  buffers; a cancelled burst's own window is released here without being
+  counted as dropped;
+* every pending window, whose descriptor is removed.
+
+Each released window other than the cancelled one is counted as dropped. A
+window tagged after the burst keeps the buffers, so a burst never frees a
+later window's spectra. A cancelled burst that ends early, by a tag change,
+writes back the coefficient rows that it has started, with only the lanes of
+the subcarriers received changed.
+
+Time-out. A prepared window whose burst has not started 24,640 cycles after
+its descriptor was accepted (the longest period plus 1,600) is dropped and
+counted in the next cycle. Its queue is emptied, its buffers are freed, and
+coefficient access from the control port is served again.
+
+Reference and history. The tracker counts the reference samples accepted
+since the core reset, in a count wider than the ring. At acceptance of a
+descriptor it unwraps the 12-bit offset against that count c: the lead
+(samples newer than x[s+N-1]) is ((c - N - offset) mod 4,096), taken in
+-2,048 .. 2,047, and s = c - N - lead. The window is then:
+
+* stale, if s - G < 0 (it needs a sample from before the reset) or
+  s - G < c - 4,096 (the sample is overwritten): it is dropped and counted;
+* waiting, while x[s+N-1] is not yet written to the history;
+* ready for the engine otherwise.
+
+A lead over 512 samples is counted as a violation of the reference condition,
+and the window is still computed if its samples are present. ``ref_ready``
+falls before a ring write would overwrite the row that holds x[s-G] of any
+window that is pending or being computed and has not finished the first pass
+of R. A late engine therefore stalls the reference instead of reading
+overwritten samples.
+
+Conditions on the neighbours. The schedule rests on three conditions, which
+the interface document states and the tracker counts when they are broken:
+
+===================================================== ==========================================
+Condition                                             Bound
+===================================================== ==========================================
+Burst of window w-1, from its first subcarrier        at most 4,096 cycles
+to its last
+Start of that burst against the descriptor of w       within 1,600 cycles either way
+Reference lead when the descriptor of w arrives       at most 512 samples
+===================================================== ==========================================
+
+Budget. Under these conditions the engine starts at most 1,600 + 4,096 =
+5,696 cycles after the descriptor and finishes 9,648 cycles later, at 15,344
+cycles at W = 4, inside the target of 19,296 cycles (10% inside 21,440) with
+3,952 to spare. At W = 8 it finishes at 10,992. W = 2 would need 18,432 cycles
+of passes alone, so only W = 4 and W = 8 are accepted. The oldest sample that a
+window needs, x[s-G], is overwritten (4,096 - N - G - lead) x 10 cycles after
+the descriptor. The first pass of R ends 5,696 + 12 x 536 + 536 = 12,664
+cycles after it at W = 4, so a lead of up to 660 samples at G = 128 needs no
+stall of the reference.
+
+Stream path and latency
+-----------------------
+
+The path from ``rx_data`` to ``clean_data`` holds four registers: the input
+register, the burst classification stage, the estimate alignment stage, and
+the output register, into which the subtraction with saturation is computed.
+The latency L is exactly 4 cycles for every subcarrier: ``clean_valid`` is
+``rx_valid`` as accepted, delayed by four cycles, and ``clean_tag`` is the tag
+delayed alike. The estimate queue keeps the estimates aligned with the
+subcarriers, since they arrive in a fixed order but with any gaps.
+
+Units
+-----
+
+======================= ================================================================ ==============
+Module                  Role                                                             Planned cells
+======================= ================================================================ ==============
+``transform_engine``    pass sequencing, radix-4 and radix-2 butterflies, three twiddle  20,000
+                        multipliers per butterfly, scaling, edge inputs, sum
+``row_permutation``     transposes between macro rows and butterfly lanes, one cycle     5,000
+``bank_address``        row to macro and address for working and history memories,
+                        ring write arbitration
+``canceller``           prefetch of S, R and C, estimate C S, estimate queue, stream     9,000
+                        path with subtraction
+``coefficient_updater`` E conj(S + R), step shift, coefficient row write-back            8,000
+``boundary_tracker``    descriptors, sample count, history protection, window and burst  4,000
+                        states, time-out, counters
+``control_port``        AXI4-Lite slave on ``ctl_clk``, registers, coefficient access     4,000
+``twiddle_table``       twiddle lookup from the octant table, in logic
+``sram_256x128``        wrapper of ``fakeram_256x128``
+``clock_gate``          wrapper of the kit's ICG cell
+======================= ================================================================ ==============
+
+Pipeline
+~~~~~~~~
+
+* The row permutation takes one cycle, register to register.
+* Each twiddle multiplier is an 18 x 16 complex product in three register
+  stages. It is the deepest logic in the block.
+* SRAM read data is registered in the cycle that it arrives.
+* ``ref_ready`` and every AXI ready and response output come straight from a
+  register.
+
+Clocks, resets, modes and test
+------------------------------
+
+Clocks. ``core_clk`` on port ``clk`` has a period of 0.9765625 ns and
+``ctl_clk`` on port ``ctl_clk`` 1.953125 ns. Both come from one source with
+rising edges aligned. Paths between them are timed as synchronous, one core
+period wide, and the trees are balanced to each other at the crossing
+registers. A signal that crosses is held for at least one control period, and
+the receiving side detects a change of a toggle, so no phase of the two clocks
+needs to be known.
+
+Resets. ``rst_n`` (core) and ``ctl_rst_n`` (control) are active low and
+synchronous to their clocks. Each is registered at the port and distributed to
+the registers that need a reset. Data path registers have no reset.
+
+* A core reset alone clears the engine, the tracker, the sample count, the
+  pending and prepared windows, the estimate queue and the counters. It keeps
+  the SRAM contents and the control registers. The input register accepts no
+  subcarrier, descriptor or reference sample while ``rst_n`` is low, and
+  ``ref_ready`` is low. Subcarriers accepted before the reset leave at latency
+  L, cancelled as they were classified, so none is lost. A cancelled burst cut
+  by the reset leaves each coefficient row either updated or unchanged.
+  Coefficient and counter accesses from the control port answer SLVERR while
+  the core is in reset, including one already accepted when the reset starts.
+* A control reset alone clears the registers to their defaults (frozen),
+  holds the AXI ready outputs low, and leaves the data path running. A
+  coefficient row access already started in the core domain completes.
+* In the first cycle after either reset ends, every port accepts transfers.
+
+Modes. In ``func`` both clocks run at their periods and ``scan_en`` is 0. In
+``shift``, ``scan_en`` is 1 and both clocks run at 10 ns.
+
+Scan. Every flip-flop is replaced by a scan flip-flop (SDFH, with an inverting
+output) after synthesis, in 16 chains (15 on ``core_clk``, 1 on ``ctl_clk``),
+stitched by placement. Each chain begins and ends on an ungated flip-flop near
+the scan pins, because chain heads and tails are port registers held to the
+mean clock arrival. In ``func`` the scan ports keep the catch-all budget of 50%
+of the period. The clock gates have their test enable on ``scan_en``. The
+engine, the canceller with the updater, the history write path and the control
+port each have a clock gate.
+
+Floorplan and clocking
+----------------------
+
+The macros are 16.72 x 84 um each, 14,045 um2 together, with all pins on one
+long edge (M4). The outline is a rectangle twice as wide as it is tall, set at
+48% utilization (cells, taps and macros over the core, as sign-off counts it)
+from the post-scan cell area of the synthesized netlist. At the planned
+6,300 um2 of cells the core is about 42,400 um2, 291 x 146 um. Two macro
+heights (168 um) exceed the core height, so no two macros share an x span.
+
+* History and working macros stand upright along the south edge as four
+  face-to-face pairs, west to east H0|H1, H2|H3, W0|W1, W2|W3. Each pair's pins
+  face a 20 um channel for its 534 nets and their hold buffers. Macro backs
+  abut, or the gap is a full placement blockage, because rows under 14 um get
+  no taps.
+* The coefficient pair C0|C1 stands in the north-east corner, with its channel
+  opening south.
+* The logic band above the macro row runs from the west edge to the
+  coefficient pair: input registers, reference staging and tracker at its west
+  end, the engine with the permutation and twiddle table above the working
+  pairs, and the control port under the AXI pins.
+* The canceller, updater and output registers sit in the south-east strip
+  below the coefficient pair, beside the east pins.
+
+Pins: received, window and reference on the west edge, cleaned output on the
+east edge, control on the north edge with ``clk`` and ``rst_n`` at its centre,
+and the scan ports on the south edge east of the macro row.
+
+Power grid: M1 and M2 rails, M5 straps over each macro to its M4 pins, and an
+M8/M9 mesh fed at the block's M9 pins. Signals route on M1 to M7. Static IR
+drop stays within 3% per rail with 2.5 mW per macro; the block aims at half,
+so that the node top can add its own drop.
+
+Clock tree: the core tree is rooted at the north-centre pin. The SRAM clock
+pins hang on the register tree, not on a separate macro tree. Flip-flops and
+clock buffers are LVT; SLVT is used only where repair needs it, capped at 25%
+of the cells.
