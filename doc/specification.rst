@@ -48,8 +48,9 @@ R, residual  (1 - g[m]) d[m] for n = N-G+m, and 0 elsewhere
 
 Here d[m] = x[s-G+m] - x[s+N-G+m] replaces the end of the cyclic window by the
 samples just before the window, which is what a linear echo sees at the window
-start, and g[m] = (2m+1) / (2G) is a linear taper. B + R carries the whole
-difference d.
+start, and g[m] = (2m+1) / (2G) is a linear taper. B + R carries the
+difference d to within one LSB, except where an edge input saturates (about
+0.05% of edge samples at -12 dBFS).
 
 The canceller and updater then work on each received subcarrier Y[k]:
 
@@ -62,7 +63,9 @@ The step is mu = 2^(K - step) with K = 11 and a 4-bit register ``step``
 (0 to 15). The spectra carry the 1/N scale, so E|A|^2 for a reference at
 -12 dBFS on each of I and Q is 2 x 0.25^2 / 2,048 = 6.1e-5, about 2^-14. The
 normalized step mu E|A|^2 is then 2^(-3-step), from 2^-3 at step 0 to 2^-18 at
-step 15. The default step is 3, a normalized step of 2^-6.
+step 15. The default step is 3, a normalized step of 2^-6. A plain right shift
+(mu = 2^-step) would round almost every update to zero, and the coefficients
+would never move.
 
 Rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,32 +195,44 @@ for the whole burst.
 Echo channels and defaults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block is designed for two echo channels, both of which the float model in
-``model/channels.py`` applies to a reference of random 4,096-QAM symbols at
--12 dBFS with a cyclic prefix of 256 samples:
+The block is designed for two echo channels. The float model in
+``model/channels.py`` applies them to a downstream reference of 4,096-QAM on
+all 2,048 subcarriers at -12 dBFS, with a downstream cyclic prefix of 256
+samples, and takes an upstream window every 2,144 samples, so that the window
+start slides across the downstream symbol:
 
 * short: a single path of gain 0.5 with a delay of 40 samples, the coupler and
   amplifier leakage at the node;
-* dispersive: the short path plus an exponentially decaying tail of 300
-  samples at -20 dB, from reflections on the coax plant.
+* dispersive: the short path plus complex Gaussian taps at delays 41 to 340,
+  whose power falls by 30 dB over the tail and whose total energy is 20 dB
+  below the short path, from reflections on the coax plant.
 
-The default edge length and the cancellation on each channel with the
-correction on and off are given in the table below, from the model test
-``model/test_channels.py``. The default edge length is the one with the best
-cancellation on the dispersive channel that costs the short channel no more
-than 1 dB.
+The default edge length is the one with the best cancellation on the
+dispersive channel that costs the short channel no more than 1 dB against its
+best result. The table gives the residual echo power relative to the echo,
+with coefficients converged over 1,024 windows and measured over 512, from
+``model/test_channels.py``. The tail adds little, so the two channels differ
+by at most 0.2 dB; about -22.6 dB is the limit that the linear taper sets on
+the 40-sample path.
 
 .. table:: Cancellation by edge length (float model, converged coefficients)
 
    ============ ============ ================ =====================
    Edge length  Short (dB)   Dispersive (dB)  Remark
    ============ ============ ================ =====================
-   0            see model    see model        correction off
-   64           see model    see model        default
+   0            -14.65       -14.60           correction off
+   16           -15.99       -15.93
+   32           -17.95       -17.86
+   64           -22.63       -22.42           default
+   128          -18.70       -18.68
    ============ ============ ================ =====================
 
-The quantized model converges at the default step within a few hundred
-windows (``model/test_convergence.py``).
+With the bit-exact updater at the default step, K = 11 and all 2,048
+subcarriers, the residual averaged over 16 windows reaches -20 dB after 184
+windows on the short channel and 185 on the dispersive one, and ends within
+0.2 dB of the float result (``model/test_convergence.py``). With a plain
+mu = 2^-3, 4 of 1,638,400 updates are non-zero and the residual does not
+move.
 
 Memories
 --------
@@ -263,7 +278,9 @@ At W = 8 it reads and writes two rows a cycle, taking the groups in pairs
 (groups 2h and 2h+1) over four cycles.
 
 Order within a group. In cycle c (0..3) of a group, counted from the start of
-the pass, the engine reads the row of the group that lies in macro c. At W = 8
+the pass, the engine reads the row of the group that lies in macro c. In pass 1,
+which reads the history, cycle c reads the samples of the row that is written
+to working macro c. At W = 8
 it reads, in the same cycle, the row of the first group in macro c and the row
 of the second group in macro c+1 (mod 4). In the pass that forms the sum, it
 orders by the macro of the X row.
@@ -284,19 +301,32 @@ window rows, so the cycle reads at most three ring rows. Pass 1 of B and R has
 nonzero inputs only in the last G positions, which lie in the fourth row of a
 group, so it needs history reads only for those groups. It reads the low end
 x[s-G+m] in cycle 0 of the group and the high end x[s+N-G+m] in cycle 1,
-because the two ends lie 512 ring rows apart, in the same macros. All other
-rows of these passes are zero and need no read.
+because the two ends lie 512 ring rows apart, in the same macros. At W = 8,
+cycle 0 of a group pair reads the low ends of both groups' edge rows and cycle
+1 their high ends, at most three ring rows each. All other rows of these
+passes are zero and need no read.
 
 Ring writes. A completed row of four reference samples is written to the
 history when its macro is not read by the engine in that cycle. The engine's
-reads never wait for a ring write.
+reads never wait for a ring write. At W = 4 a ring write waits at most 8
+cycles. At W = 8, pass 1 of A reads two or three history macros in every cycle
+of a group pair for 256 cycles, so a ring write can wait that long; the
+reference staging then fills and ``ref_ready`` stalls the reference for a
+while, which the valid/ready stream allows.
+
+Burst accesses. During a cancelled burst the canceller reads S[k] from X and
+R[k] from Y, one row of each per subcarrier, in neighbouring macros. It reads
+coefficient row j once and writes it back once. A coefficient prefetch waits
+for a cycle without a write-back on its macro.
 
 Bank check. The model's ``model/bank_check.py`` replays every pass of every
 transform cycle by cycle, at both widths, for every offset s mod 4,096 and
 every edge length, together with the burst reads, and fails on any macro with
-two accesses in one cycle.
+two accesses in one cycle. It fails, as it should, on a mapping of row r to
+macro r mod 4, on both edge ends read in one cycle, and on D = 20, 21 (at
+W = 8) or 23.
 
-Transform time. At width W a pass issues 2,048 / W row groups of reads, then
+Transform time. At width W a pass reads for 2,048 / W cycles, then
 drains its pipeline (D cycles) before the next pass starts. With the engine's
 D = 22 and a 2-cycle gap, a pass takes 536 cycles at W = 4 and the eighteen
 passes of a window take 9,648 cycles. At W = 8 they take 17 x 280 + 536 =
