@@ -26,7 +26,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=edge0", "+test=lost", "+test=corereset", "+test=refstress",
+                 "+test=axi", "+test=timeout", "+test=w8"]
   },
   "spec": "doc/specification.rst",
   "model": "model/echo_model.py",

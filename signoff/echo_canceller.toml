@@ -24,3 +24,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after synthesis"
+
+[[extra_bench]]
+top = "echo_canceller_tb"
+files = ["tb/echo_canceller_tb.sv"]
+defines = ["ECHO_ENGINE_WIDTH=8"]
+plusargs = ["+test=w8", "+test=lost"]
