@@ -117,7 +117,11 @@ arrives                                              stalls the reference to pro
 
 A burst-timing breach is counted once for a burst that starts more than
 1,600 cycles after the last descriptor when no descriptor follows within
-1,600 cycles of the burst's start.
+1,600 cycles of the burst's start. Every descriptor accepted since the core
+reset counts here, stale or dropped ones included, and a burst with no
+descriptor since the reset counts as late. Cancelled and passed bursts are
+counted at their start. ``LEAD_ERRORS`` counts every accepted descriptor with a
+lead over 512 samples, stale ones included.
 
 Registers
 ---------
@@ -126,8 +130,10 @@ The control port is an AXI4-Lite slave on ``ctl_clk`` with 16-bit byte
 addresses. Only aligned 32-bit accesses exist; the two low address bits are
 ignored. The port serves one access at a time: when a read and a write are
 both presented to an idle port in the same cycle, the write is served first.
-An address outside the map answers SLVERR, and a write to a read-only register
-answers OKAY and changes nothing.
+An address outside the map answers SLVERR with read data 0, and a write to a
+read-only register answers OKAY and changes nothing. A write counts as
+presented only when ``axi_awvalid`` and ``axi_wvalid`` are both high, so a read
+presented beside half a write goes first.
 
 ========= ======================== ====== ========= ==============================================================
 Address   Name                     Access Reset     Fields
@@ -151,8 +157,8 @@ Address   Name                     Access Reset     Fields
 ========= ======================== ====== ========= ==============================================================
 
 Control registers. ``CONTROL`` and ``EDGE`` are reset by ``ctl_rst_n`` only.
-A write to ``EDGE`` with a value other than 0, 16, 32, 64 or 128 answers
-SLVERR and leaves the register unchanged. The core uses ``step`` and
+A write to ``EDGE`` whose 32-bit value is other than 0, 16, 32, 64 or 128
+answers SLVERR and leaves the register unchanged. The core uses ``step`` and
 ``freeze`` as captured at the first subcarrier of each burst, and ``EDGE`` as
 captured when a window's first transform starts, so a write in the middle of
 a burst or a window takes effect at the next one.
@@ -170,15 +176,24 @@ coefficients. Coefficient accesses wait, with ``axi_awready`` and
 ``axi_wready`` (writes) or ``axi_arready`` (reads) held low, from the first
 prefetch of a window's coefficients to the last write-back of its burst, so
 that neither the access nor the updates of the other three lanes are lost.
-They are served between bursts, and always within 24,640 cycles, since a
-prepared window whose burst does not come is dropped by the time-out. A
+They are served between bursts, and within 24,640 cycles of the descriptor of
+a window whose burst does not come, since the time-out drops it. A cancelled
+burst that stops short of 2,048 subcarriers without a tag change holds them
+until its next subcarrier, another tag or a core reset ends it. A
 coefficient access in the same cycle as the start of a prefetch is served
 first, and the prefetch then reads the new value. Coefficient reads and writes
 answer SLVERR while the core is in reset, including one already accepted when
-the reset starts, and then change nothing.
+the reset starts, and then change nothing. A new access gets SLVERR only while
+``rst_n`` is sampled low, so an access at the first control edge at which
+``rst_n`` is sampled high again answers OKAY. A waiting access sees every core
+reset, even one of a single core cycle. A write that the core makes in the
+same control cycle as a core reset answers OKAY.
 
 Handshakes. Every ready and response output comes from a register, so an
-access takes at least two control cycles. A write needs both ``axi_awvalid``
+access takes at least two control cycles. The ready and response outputs fall
+at the first edge at which ``ctl_rst_n`` is sampled low, and an access
+presented in the first cycle after a control reset is accepted at the second
+control edge. A write needs both ``axi_awvalid``
 and ``axi_wvalid``; the port raises ``axi_awready`` and ``axi_wready``
 together for one cycle. A response waits on its channel until the master takes
 it.
@@ -200,7 +215,9 @@ either reset ends                every port accepts in the first cycle after    
 ================================ ================================================ ==================================================
 
 The master must not expect a response to an access abandoned by a control
-reset.
+reset. A coefficient write abandoned by a control reset while it waits for a
+burst still reaches the SRAM once the burst ends, with no response. Both resets
+must be applied together at power-up.
 
 Ordering
 --------

@@ -189,8 +189,9 @@ With U = S + R (17 bits per part, not saturated) and the cleaned E:
 
 The shift 5 + step is mu = 2^(11 - step) applied to the full-width product,
 rounded once into Q2.14. When ``freeze`` is set, no coefficient is written.
-Step and freeze are captured at the first subcarrier of each burst, and held
-for the whole burst.
+Step and freeze are captured when the first subcarrier of a cancelled burst is
+classified, and held for the whole burst. The updater uses the coefficient row
+that the canceller's prefetch read.
 
 Echo channels and defaults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,21 +350,30 @@ In normal operation:
    x[s-G] .. x[s+N-1] of window w are in the history, the engine computes A
    in X, B in Y, forms S in X during B's last pass, and computes R in Y.
 3. S and R of window w then wait in the two buffers for burst w. The
-   canceller prefetches S, R and C and fills the estimate queue. Window w is
-   ready for its burst only once the queue holds its first estimates.
+   canceller prefetches S, R and C and fills the estimate queue of eight
+   entries. Window w is ready for its burst only once the queue is full, about
+   15 cycles after the window is prepared.
 
 Window states. A descriptor is accepted into a queue of two pending windows.
+It is classified in the cycle after its acceptance and enters the queue in the
+next, if a place is free after that cycle's removals; a stale descriptor takes
+no place.
 The oldest pending window starts in the engine when the buffers are free and
 its samples are in the history. It then owns both buffers, first while it is
 computed and then while it is prepared, until its burst ends or it is
 dropped. Only one window owns the buffers at a time. The edge length G is
 captured when the window's first transform starts, and used for B, R and the
-history protection of that window.
+history protection of that window. While a window is pending, its
+classification and protection follow ``EDGE`` as it stands, so a pending window
+whose oldest sample is overwritten after a larger edge length is written is
+dropped as stale at once.
 
 Bursts. A subcarrier starts a burst when it is the first after a core reset,
 the first after the previous burst ended, or carries a tag other than that of
 the burst in progress. A burst ends with its 2,048th subcarrier, or when a
-subcarrier with another tag starts the next burst. The index k of a subcarrier
+subcarrier with another tag starts the next burst, or at a core reset. A burst
+with fewer than 2,048 subcarriers therefore ends only when another tag or a
+reset arrives. The index k of a subcarrier
 is its count within the burst, from 0. At its start a burst is cancelled if the
 window that owns the buffers is prepared, ready and carries the burst's tag.
 Otherwise it passes through unchanged, is not used for updates, and is
@@ -382,13 +392,15 @@ burst's tag is released:
 
 Each released window other than the cancelled one is counted as dropped. A
 window tagged after the burst keeps the buffers, so a burst never frees a
-later window's spectra. A cancelled burst that ends early, by a tag change,
-writes back the coefficient rows that it has started, with only the lanes of
-the subcarriers received changed.
+later window's spectra. A burst that starts in the same cycle as such a release
+is never cancelled. A cancelled burst that ends early, by a tag change, writes
+back the coefficient row that it has started, with only the lanes of the
+subcarriers received changed; that row is read again and merged.
 
-Time-out. A prepared window whose burst has not started 24,640 cycles after
-its descriptor was accepted (the longest period plus 1,600) is dropped and
-counted in the next cycle. Its queue is emptied, its buffers are freed, and
+Time-out. A window that owns the buffers and whose burst has not started
+24,640 cycles after its descriptor was accepted (the longest period plus
+1,600) is dropped and counted 24,641 cycles after the acceptance, whether it is
+prepared or still being computed. Its queue is emptied, its buffers are freed, and
 coefficient access from the control port is served again.
 
 Reference and history. The tracker counts the reference samples accepted
@@ -402,12 +414,16 @@ descriptor it unwraps the 12-bit offset against that count c: the lead
 * waiting, while x[s+N-1] is not yet written to the history;
 * ready for the engine otherwise.
 
-A lead over 512 samples is counted as a violation of the reference condition,
-and the window is still computed if its samples are present. ``ref_ready``
-falls before a ring write would overwrite the row that holds x[s-G] of any
-window that is pending or being computed and has not finished the first pass
-of R. A late engine therefore stalls the reference instead of reading
-overwritten samples.
+The count c includes a sample transferred at the descriptor's own edge. A lead
+over 512 samples is counted as a violation of the reference condition, stale
+descriptors included, and the window is still computed if its samples are
+present. The tracker holds back a ring write that would overwrite the row that
+holds x[s-G] of a protected window, and ``ref_ready`` falls once the 8-sample
+staging buffer is full. The protected windows are the one being computed,
+until the last history read of R's first pass, the oldest pending window, and
+the second pending window while the oldest is not waiting for samples (which
+keeps out-of-order offsets from locking the reference). A late engine
+therefore stalls the reference instead of reading overwritten samples.
 
 Conditions on the neighbours. The schedule rests on three conditions, which
 the interface document states and the tracker counts when they are broken:
@@ -435,8 +451,9 @@ Stream path and latency
 -----------------------
 
 The path from ``rx_data`` to ``clean_data`` holds four registers: the input
-register, the burst classification stage, the estimate alignment stage, and
-the output register, into which the subtraction with saturation is computed.
+register, the burst classification stage, the estimate alignment stage, which
+takes Y - est as the estimate leaves the queue, and the output register, which
+takes the saturation and the choice between cancelled and unchanged data.
 The latency L is exactly 4 cycles for every subcarrier: ``clean_valid`` is
 ``rx_valid`` as accepted, delayed by four cycles, and ``clean_tag`` is the tag
 delayed alike. The estimate queue keeps the estimates aligned with the
