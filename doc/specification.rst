@@ -286,14 +286,17 @@ it reads, in the same cycle, the row of the first group in macro c and the row
 of the second group in macro c+1 (mod 4). In the pass that forms the sum, it
 orders by the macro of the X row.
 
-Writes. Each row read is written back exactly D cycles later, with
-D = 2 (mod 4). The reads of a cycle then use macros c and c+1, and the writes
+Writes. Each row read is written back exactly D = 18 cycles later. Any
+D = 2 (mod 4) would do. The reads of a cycle then use macros c and c+1, and the writes
 macros c+2 and c+3, so no macro sees two accesses in one cycle. A pass starts
 only when the last write of the previous pass has been made.
 
-Sum pass. The last pass of B reads, each cycle, one row of B (Y) and the row
-of A (X) at the same position, and writes S to X. At W = 8 this pass runs at
-one row per buffer per cycle, like W = 4, and takes 512 cycles.
+Sum pass. The last pass of B reads, each cycle, one row of B (Y), and reads
+the row of A (X) at the same position 9 cycles later, and writes S to X. In any
+cycle the B read then uses macro c+1, the A read macro c+3 and the S write
+macro c+2, so A need not be held in registers for the whole pipeline. At W = 8
+this pass runs at one row per buffer per cycle, like W = 4, and takes 532
+cycles.
 
 First passes. Pass 1 of A reads its rows from the history: a window row of
 four samples from s + 4r is two ring rows when s is not a multiple of 4, in
@@ -324,14 +327,12 @@ Bank check. The model's ``model/bank_check.py`` replays every pass of every
 transform cycle by cycle, at both widths, for every offset s mod 4,096 and
 every edge length, together with the burst reads, and fails on any macro with
 two accesses in one cycle. It fails, as it should, on a mapping of row r to
-macro r mod 4, on both edge ends read in one cycle, and on D = 20, 21 (at
-W = 8) or 23.
+macro r mod 4, on both edge ends read in one cycle, and on D = 16, 17 or 19.
 
 Transform time. At width W a pass reads for 2,048 / W cycles, then
-drains its pipeline (D cycles) before the next pass starts. With the engine's
-D = 22 and a 2-cycle gap, a pass takes 536 cycles at W = 4 and the eighteen
-passes of a window take 9,648 cycles. At W = 8 they take 17 x 280 + 536 =
-5,296 cycles.
+drains its pipeline (D cycles) before the next pass starts. With D = 18 and a
+2-cycle gap, a pass takes 532 cycles at W = 4 and the eighteen passes of a
+window take 9,576 cycles. At W = 8 they take 17 x 276 + 532 = 5,224 cycles.
 
 Window schedule
 ---------------
@@ -438,12 +439,12 @@ Reference lead when the descriptor of w arrives       at most 512 samples
 ===================================================== ==========================================
 
 Budget. Under these conditions the engine starts at most 1,600 + 4,096 =
-5,696 cycles after the descriptor and finishes 9,648 cycles later, at 15,344
+5,696 cycles after the descriptor and finishes 9,576 cycles later, at 15,272
 cycles at W = 4, inside the target of 19,296 cycles (10% inside 21,440) with
-3,952 to spare. At W = 8 it finishes at 10,992. W = 2 would need 18,432 cycles
+4,024 to spare. At W = 8 it finishes at 10,920. W = 2 would need 18,432 cycles
 of passes alone, so only W = 4 and W = 8 are accepted. The oldest sample that a
 window needs, x[s-G], is overwritten (4,096 - N - G - lead) x 10 cycles after
-the descriptor. The first pass of R ends 5,696 + 12 x 536 + 536 = 12,664
+the descriptor. The first pass of R ends 5,696 + 13 x 532 = 12,612
 cycles after it at W = 4, so a lead of up to 660 samples at G = 128 needs no
 stall of the reference.
 
@@ -476,7 +477,8 @@ Module                  Role                                                    
 ``boundary_tracker``    descriptors, sample count, history protection, window and burst  4,000
                         states, time-out, counters
 ``control_port``        AXI4-Lite slave on ``ctl_clk``, registers, coefficient access     4,000
-``twiddle_table``       twiddle lookup from the octant table, in logic
+``twiddle_table``       twiddle lookup from the octant table, in logic, in three
+                        register stages, giving Booth digits of the twiddle
 ``sram_256x128``        wrapper of ``fakeram_256x128``
 ``clock_gate``          wrapper of the kit's ICG cell
 ======================= ================================================================ ==============
@@ -485,8 +487,10 @@ Pipeline
 ~~~~~~~~
 
 * The row permutation takes one cycle, register to register.
-* Each twiddle multiplier is an 18 x 16 complex product in three register
-  stages. It is the deepest logic in the block.
+* Each twiddle multiplier is an 18 x 16 complex product, from Booth partial
+  products reduced to carry-save form, a carry add, and the rounding and
+  saturation, each in its own register stage. It is the deepest logic in the
+  block.
 * SRAM read data is registered in the cycle that it arrives.
 * ``ref_ready`` and every AXI ready and response output come straight from a
   register.

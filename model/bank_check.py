@@ -24,6 +24,12 @@ TRANSFORMS = (("A", 0), ("B", 1), ("R", 1))
 ACCESS_NAMES = ("read", "write")
 
 
+# Engine pipeline: a row is written DELAY cycles after its read, and the sum
+# pass reads the A row SUM_A_LAG cycles after the B row at the same position.
+DELAY = 18
+SUM_A_LAG = 9
+
+
 def digit_sum(row):
     row = np.asarray(row)
     return (row & 3) + ((row >> 2) & 3) + ((row >> 4) & 3) + ((row >> 6) & 3) + ((row >> 8) & 1)
@@ -122,7 +128,7 @@ def build_engine(width, delay, broken, results, label):
                 first_pass_rows[name] = (reads, slot, groups)
             elif sum_pass:
                 working.add(reads, working_macro(rows, 1, broken), 0, transform_index, 6, 1, rows)
-                working.add(reads, working_macro(rows, 0, broken), 0, transform_index, 6, 0, rows)
+                working.add(reads + SUM_A_LAG, working_macro(rows, 0, broken), 0, transform_index, 6, 0, rows)
                 working.add(writes, working_macro(rows, 0, broken), 1, transform_index, 6, 0, rows)
             else:
                 working.add(reads, working_macro(rows, buffer, broken), 0, transform_index, pass_number, buffer, rows)
@@ -276,8 +282,8 @@ def run(widths, delay, broken, show_waits):
         label = f"W={width}"
         working, coefficient, first_pass_rows, pass_lengths, engine_cycles = \
             build_engine(width, delay, broken, results, label)
-        if delay == 22 and not broken:
-            expected = {4: (536, 9648), 8: (280, 5296)}[width]
+        if delay == DELAY and not broken:
+            expected = {4: (532, 9576), 8: (276, 5224)}[width]
             results.check(f"{label}: transform time", (pass_lengths[0], engine_cycles) == expected,
                           f"pass {pass_lengths[0]} cycles, window {engine_cycles} cycles, specified {expected}")
 
@@ -328,7 +334,7 @@ def run(widths, delay, broken, show_waits):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=int, choices=(4, 8), action="append")
-    parser.add_argument("--delay", type=int, default=22)
+    parser.add_argument("--delay", type=int, default=DELAY)
     parser.add_argument("--broken", nargs="?", const="rowmod", choices=("rowmod", "buffer", "edge"))
     parser.add_argument("--no-waits", action="store_true")
     arguments = parser.parse_args()

@@ -29,7 +29,7 @@ print(f"  {timing}")
 
 # Run the check on broken mappings and delays
 cases = [("--broken",), ("--broken", "buffer"), ("--broken", "edge"),
-         ("--delay", "20", "--no-waits"), ("--delay", "21", "--no-waits"), ("--delay", "23", "--no-waits")]
+         ("--delay", "16", "--no-waits"), ("--delay", "17", "--no-waits"), ("--delay", "19", "--no-waits")]
 for arguments in cases:
     code, summary, conflict, _ = run(*arguments)
     name = " ".join(a for a in arguments if a != "--no-waits")

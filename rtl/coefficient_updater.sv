@@ -93,6 +93,7 @@ module coefficient_updater (
   logic               partial_data;
   logic [127:0]       write_row;
   logic [127:0]       stored_row;
+  logic [127:0]       read_row;
 
   // Split the error into signed high and unsigned low bytes
   assign error_i_high = update_error[31:24];
@@ -173,10 +174,11 @@ module coefficient_updater (
 
   // Merge lanes that an early end left unchanged
   always_comb begin
-    stored_row = coef_mem_rdata[current_row[0]];
     for (int lane = 0; lane < 4; lane++) begin
-      if (3'(lane) < lanes_updated)
+      if (lane < lanes_updated)
         stored_row[32 * lane +: 32] = write_row[32 * lane +: 32];
+      else
+        stored_row[32 * lane +: 32] = read_row[32 * lane +: 32];
     end
   end
 
@@ -216,11 +218,20 @@ module coefficient_updater (
   always_ff @(posedge clk) begin
     if (stage_3_valid) begin
       current_row <= stage_3_index[10:2];
-      write_row[32 * stage_3_index[1:0] +: 32] <= new_word;
     end
-    if (partial_data)
-      write_row <= stored_row;
   end
+
+  // Place each updated word in its lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (partial_data)
+        write_row[32 * lane +: 32] <= stored_row[32 * lane +: 32];
+      else if (stage_3_valid && stage_3_index[1:0] == lane)
+        write_row[32 * lane +: 32] <= new_word;
+    end
+  end
+
+  assign read_row = coef_mem_rdata[current_row[0]];
 
   assign access_row = current_row;
   assign access_data = write_row;

@@ -76,7 +76,7 @@ module transform_engine #(
     end
   endfunction
 
-  // Round an edge product by 2^-8 after scaling, and saturate
+  // Round a scaled edge product by 2^-8 to the nearest sample, ties to even, and saturate
   function automatic logic [15:0] round_edge(input logic [27:0] value);
     logic        up;
     logic [20:0] rounded;
@@ -452,13 +452,14 @@ module transform_engine #(
     assign edge_position = {1'b0, edge_group, edge_lane} + {2'b00, edge_length};
     assign taper = taper_rising ? edge_position[6:0] : 7'(edge_length - 8'd1 - {1'b0, edge_position[6:0]});
 
+    // Scale the odd factor here, so that every edge length rounds at the same bit
     always_ff @(posedge engine_clk) begin
-      taper_digits <= booth_digits({8'd0, taper, 1'b1});
+      taper_digits <= booth_digits({5'd0, {3'd0, taper, 1'b1} << edge_scale});
       taper_rows <= ({1'b0, edge_group} + {2'b00, edge_length[7:2]}) >= 8'd128;
     end
 
-    logic [1:0][24:0] edge_product;
-    logic [31:0]      edge_input;
+    logic [1:0][1:0][27:0] edge_product;
+    logic [31:0]           edge_input;
 
     always_ff @(posedge engine_clk) begin
       edge_rows <= taper_rows;
@@ -467,15 +468,14 @@ module transform_engine #(
         logic [1:0][34:0] weighted;
         difference = edge_difference[0][part];
         weighted = complex_part({difference[16], difference}, taper_digits, 18'd0, '0);
-        edge_product[part] <= 25'(weighted[0] + weighted[1]);
+        edge_product[part][0] <= weighted[0][27:0];
+        edge_product[part][1] <= weighted[1][27:0];
       end
     end
 
     always_ff @(posedge engine_clk) begin
       for (int part = 0; part < 2; part++) begin
-        logic [27:0] scaled;
-        scaled = {{3{edge_product[part][24]}}, edge_product[part]} << edge_scale;
-        edge_input[16 * part +: 16] <= edge_rows ? round_edge(scaled) : 16'd0;
+        edge_input[16 * part +: 16] <= edge_rows ? round_edge(edge_product[part][0] + edge_product[part][1]) : 16'd0;
       end
     end
 
