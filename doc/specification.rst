@@ -398,10 +398,11 @@ is never cancelled. A cancelled burst that ends early, by a tag change, writes
 back the coefficient row that it has started, with only the lanes of the
 subcarriers received changed; that row is read again and merged.
 
-Time-out. A window that owns the buffers and whose burst has not started
-24,640 cycles after its descriptor was accepted (the longest period plus
-1,600) is dropped and counted 24,641 cycles after the acceptance, whether it is
-prepared or still being computed. Its queue is emptied, its buffers are freed, and
+Time-out. A prepared window whose burst has not started 24,640 cycles after
+its descriptor was accepted (the longest period plus 1,600) is dropped and
+counted 24,641 cycles after the acceptance. A burst whose first subcarrier is
+accepted at 24,640 cycles is cancelled, and one at 24,641 passes through. A
+window prepared later than that is dropped as soon as it is prepared. Its queue is emptied, its buffers are freed, and
 coefficient access from the control port is served again.
 
 Reference and history. The tracker counts the reference samples accepted

@@ -57,6 +57,7 @@ FLAG_PAIR = 0x020
 FLAG_NO_STROBE = 0x040
 FLAG_DONE_WINDOW = 0x080
 FLAG_HOLD = 0x100
+FLAG_RACE = 0x200
 
 INFINITY = 1 << 60
 
@@ -141,6 +142,7 @@ class Case:
         self.discarded = []
         self.descriptors = []
         self.rx = []
+        self.exact_bursts = set()
         self.resets = []
         self.setup = []
         self.ops = []
@@ -187,6 +189,10 @@ class Case:
             time += period
         return time
 
+    def shape(self, segment, first, words):
+        for offset, word in enumerate(words):
+            self.ref_word[self.segment_samples[segment][first + offset]] = (int(word[0]), int(word[1]))
+
     def new_segment(self):
         self.segment_samples.append([])
         return len(self.segment_samples) - 1
@@ -232,8 +238,10 @@ class Case:
         values = np.stack((spectrum.real, spectrum.imag), axis=-1) + noise
         return np.clip(np.round(values), -32768, 32767).astype(np.int64)
 
-    def burst(self, tag, start, count=N, spacing=1, source=None, first=0, data=None):
+    def burst(self, tag, start, count=N, spacing=1, source=None, first=0, data=None, exact=False):
         values = self.received(source) if data is None else data
+        if exact:
+            self.exact_bursts.add(int(start))
         for k in range(count):
             word = model.pack_word(values[(first + k) % N][0], values[(first + k) % N][1])
             self.rx.append((int(start + k * spacing), tag % 256, word))
@@ -254,9 +262,12 @@ class Case:
     # Control port accesses
 
     def access(self, write, address, value=0, at=None, exact=False, pair=False, strobe=True,
-               figure=False, done_window=None, hold=False, label=""):
+               figure=False, done_window=None, hold=False, race=None, label=""):
         operation = dict(write=write, address=address, value=value & 0xFFFFFFFF, at=at, exact=exact,
-                         pair=pair, strobe=strobe, figure=figure, done_window=done_window, hold=hold, label=label)
+                         pair=pair, strobe=strobe, figure=figure, done_window=done_window, hold=hold, race=race,
+                         label=label)
+        if race is not None and not (write and is_coefficient(address) and at is not None):
+            raise Refused("only a timed coefficient write can race a prefetch")
         if at is None:
             self.setup.append(operation)
             self.apply_setup(operation)
@@ -641,7 +652,9 @@ class Schedule:
             owner.burst_seen = True
             self.decide(f"burst {burst.index} ready", abs(time - owner.ready), ENGINE_MARGIN)
             if owner.phase != "computing":
-                self.decide(f"burst {burst.index} time-out", abs(time - (owner.time + TIMEOUT)), ENGINE_MARGIN)
+                # A burst that probes the time-out may start at any cycle, since the time-out counts exactly
+                required = 0 if time in self.case.exact_bursts else ENGINE_MARGIN
+                self.decide(f"burst {burst.index} time-out", abs(time - (owner.time + TIMEOUT)), required)
             cancelled = owner.phase == "prepared" and time >= owner.ready
         if cancelled:
             owner.phase = "consumed"
@@ -911,6 +924,9 @@ def outcome(schedule):
         op = schedule.op_result[index]
         value = op["value"]
         entry = [op["response"]]
+        if operation["race"] is not None:
+            reads.append((op["response"], ("race", operation["race"])))
+            continue
         if value is not None and not operation["write"]:
             kind = value[0]
             if kind == "counter":
@@ -958,6 +974,8 @@ def margins(schedule):
     if schedule.block_start is not None:
         starts.append(schedule.block_start)
     for index, arrival in schedule.coefficient_arrivals:
+        if schedule.case.ops[index]["race"] is not None:
+            continue
         for start in starts:
             if abs(arrival - start) < ENGINE_MARGIN:
                 problems.append(f"coefficient access {index} at {arrival} near a prefetch at {start}")
@@ -1022,15 +1040,21 @@ def expected(case, schedules, result):
     slots = {position: [] for position in range(len(cancelled) + 1)}
     for index, operation in enumerate(case.ops):
         entry = result["ops"][index]
+        if operation["race"] is not None:
+            if entry[0] != OKAY:
+                raise Refused(f"racing write {index} is not answered OKAY")
+            continue
         if is_coefficient(operation["address"]) and entry[0] == OKAY:
             position = entry[-1][1]
             if tuple(cancelled[:len(position)]) != position:
                 raise Refused(f"access {index} is served inside the burst order")
             slots[len(position)].append(index)
 
+    races = race_targets(case, schedules, cancelled)
     coefficients = case.coefficients.copy()
     read_values = {}
     output = {}
+    alternatives = []
 
     def serve(slot):
         for index in slots[slot]:
@@ -1050,18 +1074,76 @@ def expected(case, schedules, result):
         positions = burst.subcarriers
         ks = np.arange(len(positions))
         received = np.array([model.unpack_word(case.rx[p][2]) for p in positions], dtype=np.int64)
+
+        # A racing train lands some writes before the prefetch and the rest after the burst
+        trains = [(group, ops) for group, (target, ops) in races.items() if target == burst_index]
+        for group, ops in trains:
+            _, k = decode(case.ops[ops[0]]["address"])
+            if k < len(positions):
+                before = coefficients[k].copy()
+                for served in range(len(ops)):
+                    if served:
+                        before = np.array(model.unpack_word(case.ops[ops[served - 1]]["value"]))
+                    error = model.cancel(received[k:k + 1], before[None], spectra["S"][k:k + 1])[0]
+                    alternatives.append((positions[k], group, served, model.pack_word(*error)))
+
         errors = model.cancel(received, coefficients[ks], spectra["S"][ks])
         if not freeze:
             coefficients[ks] = model.update(coefficients[ks], errors, spectra["U"][ks], step)
         for p, e in zip(positions, errors):
             output[p] = model.pack_word(*e)
+        for group, ops in trains:
+            _, k = decode(case.ops[ops[0]]["address"])
+            coefficients[k] = model.unpack_word(case.ops[ops[-1]]["value"])
     serve(len(cancelled))
 
     clean = []
+    index_of = {}
     for position, _, _ in case.accepted:
         time, tag, word = case.rx[position]
+        index_of[position] = len(clean)
         clean.append((tag, output.get(position, word)))
-    return coefficients, read_values, clean
+    alternatives = [(index_of[position], group, served, word) for position, group, served, word in alternatives]
+    return coefficients, read_values, clean, sorted(alternatives)
+
+
+def race_targets(case, schedules, cancelled):
+    # Find the cancelled burst that each racing train waits for, the same in every variant
+    groups = {}
+    for index, operation in enumerate(case.ops):
+        if operation["race"] is not None:
+            groups.setdefault(operation["race"], []).append(index)
+    races = {}
+    for group, ops in groups.items():
+        addresses = {case.ops[index]["address"] & ~3 for index in ops}
+        if len(addresses) != 1:
+            raise Refused(f"racing train {group} writes more than one coefficient")
+        targets = set()
+        for schedule in schedules:
+            # The train starts outside any other prefetch, its last write is due inside the target one, and
+            # every write is done before the next prefetch
+            first = schedule.op_result[ops[0]]["issue"]
+            due = case.ops[ops[-1]]["at"]
+            done = schedule.op_result[ops[-1]]["done"]
+            blocks = list(schedule.blocks)
+            if schedule.block_start is not None:
+                blocks.append((schedule.block_start, INFINITY))
+            holding = [(low, high) for low, high in blocks if low + ENGINE_MARGIN <= due < high]
+            if len(holding) != 1:
+                raise Refused(f"racing train {group} does not end inside a prefetch, {schedule.v.name}")
+            low, high = holding[0]
+            for other_low, other_high in blocks:
+                if other_low != low and (other_low - ENGINE_MARGIN <= first < other_high + ENGINE_MARGIN
+                                         or high <= other_low < done + ENGINE_MARGIN):
+                    raise Refused(f"racing train {group} meets another prefetch, {schedule.v.name}")
+            targets.add(coefficient_position(schedule, low))
+        if len(targets) != 1:
+            raise Refused(f"racing train {group} meets different bursts in different variants")
+        position = targets.pop()
+        if tuple(cancelled[:len(position)]) != position:
+            raise Refused(f"racing train {group} meets a burst out of order")
+        races[group] = (position[-1], ops)
+    return races
 
 
 def transform_bounds(schedules, operation_index):
@@ -1086,7 +1168,7 @@ def write_lines(path, lines):
 
 
 def write_case(case, schedules, result, directory):
-    coefficients, read_values, clean = expected(case, schedules, result)
+    coefficients, read_values, clean, alternatives = expected(case, schedules, result)
     os.makedirs(directory, exist_ok=True)
 
     references = []
@@ -1119,6 +1201,9 @@ def write_case(case, schedules, result, directory):
         if operation["hold"]:
             flags |= FLAG_HOLD
         data, high = 0, 0
+        if operation["race"] is not None:
+            flags |= FLAG_RACE
+            high = operation["race"]
         if not operation["write"] and response == OKAY:
             if decode(operation["address"])[0] == "transform":
                 flags |= FLAG_FIGURE
@@ -1147,8 +1232,9 @@ def write_case(case, schedules, result, directory):
     flags = (1 if case.rx else 0) | (2 if case.descriptors else 0)
     if case.descriptors and not figures:
         raise Refused("a case with windows must read TRANSFORM_CYCLES")
+    choices = [f"{index:08x}{group:02x}{served:04x}{word:08x}" for index, group, served, word in alternatives]
     parameters = [len(references), len(descriptors), len(received), len(cleaned), len(resets), len(operations),
-                  last, watchdog, 400 * len(case.setup) + 20000, flags]
+                  last, watchdog, 400 * len(case.setup) + 20000, flags, len(choices)]
 
     write_lines(os.path.join(directory, "params.hex"), [f"{p:08x}" for p in parameters])
     write_lines(os.path.join(directory, "ref.hex"), references or ["0" * 16])
@@ -1157,6 +1243,7 @@ def write_case(case, schedules, result, directory):
     write_lines(os.path.join(directory, "clean.hex"), cleaned or ["0" * 10])
     write_lines(os.path.join(directory, "rst.hex"), resets or ["0" * 16])
     write_lines(os.path.join(directory, "ops.hex"), operations or ["0" * 72])
+    write_lines(os.path.join(directory, "alt.hex"), choices or ["0" * 22])
     return coefficients, clean
 
 
@@ -1194,6 +1281,20 @@ def cadence_window(case, segment, s, tag, lead=48, delay=0, label=""):
     time = case.window(segment, s, tag, lead, delay, label)
     case.descriptors[-1].update(segment=segment, s=s)
     return time
+
+
+def square_tone(frequency, count, part, sign, phase=0):
+    # Signs of a square wave whose projection on one part of the bin lies beyond full scale
+    angle = 2 * np.pi * frequency * (np.arange(count) + phase) / N
+    cosine = np.sign(np.round(np.cos(angle), 9))
+    sine = np.sign(np.round(np.sin(angle), 9))
+    if part == 0:
+        return (sign * np.stack((cosine, sine), axis=-1)).astype(np.int64)
+    return (sign * np.stack((-sine, cosine), axis=-1)).astype(np.int64)
+
+
+def full_scale(signs):
+    return np.where(signs > 0, 32767, np.where(signs < 0, -32768, 0)).astype(np.int64)
 
 
 def sample_indices(extra=()):
@@ -1248,6 +1349,19 @@ def build_edge0():
     for w in range(1, 8):
         starts.append(starts[-1] + N + cps[w])
     case.stream(20, starts[7] + N - 1 - 300, full_scale_every=64)
+
+    # Square tones that turn over at the window end, so that the edge drives the sum past full scale,
+    # each window in another lane and part (frequency, part, sign)
+    tones = {0: (1152, 0, 1), 2: (1408, 1, 1), 3: (128, 1, -1), 4: (384, 1, -1), 5: (128, 0, -1)}
+    for w, (frequency, part, sign) in tones.items():
+        signs = square_tone(frequency, N + edges[w], part, sign, -edges[w])
+        signs[N:] = -signs[N:]
+        case.shape(0, starts[w] - edges[w], full_scale(signs))
+    for w, (frequency, part, sign) in tones.items():
+        spectra = model.window_spectra(case.segment_data(0), starts[w], edges[w])
+        total = int(spectra["A"][frequency][part] + spectra["B"][frequency][part])
+        if -32768 <= total <= 32767:
+            raise Refused(f"window {w} does not drive its sum past full scale")
     times = []
     for w in range(7):
         times.append(cadence_window(case, 0, starts[w], 10 + w, label=f"window {w} edge {edges[w]}"))
@@ -1257,6 +1371,12 @@ def build_edge0():
     # Edge length for the next window and step for this burst, between capture points
     last = 0
     for w in range(7):
+        if w in tones:
+            # Set the tone's coefficient to the echo, so that the cleaned tone stays inside full scale
+            frequency = tones[w][0]
+            echo = 0.5 * np.exp(-2j * np.pi * frequency * 40 / N) * 16384.0
+            case.write(COEFFICIENT + 4 * frequency, model.pack_word(round(echo.real), round(echo.imag)),
+                       at=times[w] + 4000, label=f"C[{frequency}] for the tone of window {w}")
         if w + 1 < 7:
             case.write(EDGE, edges[w + 1], at=times[w] + 8000, label=f"edge {edges[w + 1]}")
         case.write(CONTROL, control_word(steps[w], False), at=times[w] + 8100, label=f"step {steps[w]}")
@@ -1264,7 +1384,7 @@ def build_edge0():
         if steps[w] == 0:
             data = case.rng.choice((-32768, -32000, 32000, 32767), (N, 2)).astype(np.int64)
         last = case.burst(10 + w, times[w + 1] + 500, source=(0, starts[w]), data=data)
-    case.final_reads(last + 3000, sample_indices())
+    case.final_reads(last + 3000, sample_indices([tone[0] for tone in tones.values()]))
     return case
 
 
@@ -1330,8 +1450,23 @@ def build_lost():
 
     # Window 7 loses its burst, window 8 bursts slowly
     case.burst(tag[8], nominal[9] + 500, spacing=3, source=(0, starts[8]))
-    last = case.burst(tag[9], nominal[10] + 500, source=(0, starts[9]))
-    case.final_reads(last + 9000, sample_indices())
+    case.burst(tag[9], nominal[10] + 500, source=(0, starts[9]))
+
+    # Pairs of late bursts 801 and 800 cycles apart, each pair closed 1,000 cycles after its second burst
+    # by a descriptor, so that only the first burst of a pair is counted
+    closing = nominal[10] + 6000
+    for w, gap in ((13, 801), (14, 800)):
+        first = closing + 2700
+        case.burst(2 * w + 14, first, count=64)
+        case.burst(2 * w + 15, first + gap, count=N)
+        closing = first + gap + 1000
+        case.descriptor(closing, tag[10] + w - 10, starts[10] + 8 * (w - 10), f"descriptor {w} closes a pair")
+
+    # More descriptors while both places are taken, past the counter's fifth bit
+    for w in range(15, 29):
+        case.descriptor(closing + 150 * (w - 10), tag[10] + w - 10, starts[10] + 8 * (w - 10),
+                        f"descriptor {w} is dropped")
+    case.final_reads(closing + 150 * 19 + 3000, sample_indices())
     return case
 
 
@@ -1346,6 +1481,9 @@ def build_timeout():
         times.append(cadence_window(case, 0, starts[w], 200 + w, label=f"window {w}"))
     times.append(times[3] + period(96))
     case.descriptor(times[4], 204, starts[4], "last window waits")
+
+    # A late descriptor of an earlier window takes the first place, so window 1 waits in the second
+    plan_window(case, 0, times[1] - 3000, 199, 48, "late descriptor, released by burst 200")
     case.burst(200, times[1] + 500, source=(0, starts[0]))
 
     # Window 1 is prepared and its burst never comes
@@ -1356,7 +1494,11 @@ def build_timeout():
     case.write(COEFFICIENT + 4 * 11, 0x0456FB21, at=times[1] + 14010, label="C[11] write after the time-out")
     case.read(COEFFICIENT + 4 * 11, at=times[1] + 14020, label="C[11] reads the new value")
     case.read(0x0020, at=times[1] + 26000, label="WINDOWS_TIMED_OUT")
-    case.burst(202, times[3] + 500, source=(0, starts[2]))
+
+    # Burst 201 starts in the cycle of the time-out, so it passes
+    case.burst(201, limit + 1, source=(0, starts[1]), exact=True)
+    # Burst 202 starts in the last cycle that the time-out allows, so it is cancelled
+    case.burst(202, times[2] + TIMEOUT, source=(0, starts[2]), exact=True)
     last = case.burst(203, times[4] + 500, source=(0, starts[3]))
     case.final_reads(last + 3000, sample_indices([11]))
     return case
@@ -1450,15 +1592,16 @@ def build_axi():
     case = Case("axi", 808)
     case.write(CONTROL, control_word(5, False))
     case.preload(echo_coefficients(case.rng))
-    s = [160 + 2145 * w for w in range(8)]
-    tags = [90 + w for w in range(8)]
-    case.stream(20, s[7] + N - 1 - 300)
-    d = [cadence_window(case, 0, s[w], tags[w], label=f"window {w}") for w in range(7)]
-    d.append(d[6] + period(97))
-    case.descriptor(d[7], tags[7], s[7], "last window waits")
-    starts = [d[w + 1] + 500 for w in range(7)]
+    count = 15
+    s = [160 + 2145 * w for w in range(count + 1)]
+    tags = [90 + w for w in range(count + 1)]
+    case.stream(20, s[count] + N - 1 - 300)
+    d = [cadence_window(case, 0, s[w], tags[w], label=f"window {w}") for w in range(count)]
+    d.append(d[-1] + period(97))
+    case.descriptor(d[count], tags[count], s[count], "last window waits")
+    starts = [d[w + 1] + 500 for w in range(count)]
     last = 0
-    for w in range(7):
+    for w in range(count):
         last = case.burst(tags[w], starts[w], spacing=2, source=(0, s[w]))
 
     # Coefficient accesses during burst 1 wait for its last write-back
@@ -1511,6 +1654,18 @@ def build_axi():
     # Write and read presented together on one register
     case.write(EDGE, 32, at=d[6] + 9000, pair=True, label="EDGE write beside a read")
     case.read(EDGE, at=d[6] + 9000, label="EDGE read beside the write")
+
+    # Trains of C[0] writes across the prefetch of windows 7 to 14, each starting two cycles later, so that
+    # the prefetch meets every phase of a write; the writes alternate between the echo and its negative
+    echo = (model.pack_word(5734, 0), model.pack_word(-5734, 0))
+    for w in range(7, count):
+        time = d[w] + 13700 + 2 * (w - 7)
+        index = 0
+        while time <= d[w] + 14950:
+            case.write(COEFFICIENT, echo[index % 2], at=time, race=w,
+                       label=f"C[0] racing the prefetch of window {w}")
+            time += 16
+            index += 1
     case.final_reads(last + 3000, sample_indices([3, 7, 9, 1500, 2000]))
     return case
 

@@ -154,6 +154,7 @@ module boundary_tracker (
   logic              owner_released;
   logic              owner_own_burst;
   logic              owner_timed_out;
+  logic              owner_burst_begins;
   logic              owner_release;
   logic              owner_done;
   logic              abort_window;
@@ -346,7 +347,11 @@ module boundary_tracker (
   // Release the owner at a burst end or a time-out
   assign owner_released = owner_valid & burst_end & at_or_before(owner_tag, burst_end_tag);
   assign owner_own_burst = owner_ready & burst_end_cancelled & (owner_tag == burst_end_tag);
-  assign owner_timed_out = owner_ready & ~owner_started & (owner_age >= TIMEOUT_CYCLES);
+  // The owner's burst counts as started in the cycle after its first subcarrier
+  // is accepted, a cycle before the canceller reports it. A burst at the last
+  // cycle that the time-out allows is then never flushed under the canceller.
+  assign owner_burst_begins = owner_ready & stream_begins & (tap_tag == owner_tag);
+  assign owner_timed_out = owner_ready & ~owner_started & ~owner_burst_begins & (owner_age >= TIMEOUT_CYCLES);
   assign owner_release = owner_released | owner_timed_out;
   assign owner_done = owner_valid & ~owner_ready & engine_done;
   assign abort_window = owner_released & ~owner_ready & ~engine_done;
@@ -375,7 +380,7 @@ module boundary_tracker (
       if (owner_done) begin
         owner_ready <= 1'b1;
       end
-      if (owner_ready & burst_start & (burst_tag == owner_tag)) begin
+      if (owner_burst_begins) begin
         owner_started <= 1'b1;
       end
     end

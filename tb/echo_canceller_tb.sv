@@ -7,6 +7,7 @@ module echo_canceller_tb;
   localparam int MAX_RECEIVED = 65536;
   localparam int MAX_RESET = 64;
   localparam int MAX_ACCESS = 8192;
+  localparam int MAX_CHOICE = 4096;
   localparam int LATENCY = 4;
   localparam int RESET_EDGES = 16;
   localparam int CHECK_FROM = 8;
@@ -22,6 +23,7 @@ module echo_canceller_tb;
   localparam int FLAG_NO_STROBE = 32'h040;
   localparam int FLAG_DONE_WINDOW = 32'h080;
   localparam int FLAG_HOLD = 32'h100;
+  localparam int FLAG_RACE = 32'h200;
   localparam int HOLD_CYCLES = 4;
 
   // Ports
@@ -109,6 +111,7 @@ module echo_canceller_tb;
   logic [39:0] clean_vectors [0:MAX_RECEIVED-1];
   logic [63:0] reset_vectors [0:MAX_RESET-1];
   logic [287:0] access_vectors [0:MAX_ACCESS-1];
+  logic [87:0] choice_vectors [0:MAX_CHOICE-1];
 
   string test_name = "";
   string directory = "";
@@ -118,6 +121,7 @@ module echo_canceller_tb;
   int clean_count = 0;
   int reset_count = 0;
   int access_count = 0;
+  int choice_count = 0;
   int last_stimulus = 0;
   int watchdog = 0;
   int setup_limit = 0;
@@ -155,6 +159,8 @@ module echo_canceller_tb;
   int accepted_total = 0;
   int worst_latency = 0;
   int transform_figure = -1;
+  int choice_next = 0;
+  int race_served [256];
 
   int accepted_edge [$];
   logic [7:0] accepted_tag [$];
@@ -213,8 +219,8 @@ module echo_canceller_tb;
 
   // Load the case
   task automatic load_case();
-    string names [7];
-    names = '{"params.hex", "ref.hex", "win.hex", "rx.hex", "clean.hex", "rst.hex", "ops.hex"};
+    string names [8];
+    names = '{"params.hex", "ref.hex", "win.hex", "rx.hex", "clean.hex", "rst.hex", "ops.hex", "alt.hex"};
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
@@ -229,6 +235,9 @@ module echo_canceller_tb;
     foreach (parameters[i]) begin
       parameters[i] = '0;
     end
+    foreach (race_served[i]) begin
+      race_served[i] = 0;
+    end
     $readmemh(hex_name("params.hex"), parameters);
     reference_count = parameters[0];
     window_count = parameters[1];
@@ -240,8 +249,10 @@ module echo_canceller_tb;
     watchdog = parameters[7];
     setup_limit = parameters[8];
     case_flags = parameters[9];
+    choice_count = parameters[10];
     if (reference_count > MAX_REFERENCE || window_count > MAX_WINDOW || received_count > MAX_RECEIVED ||
-        clean_count > MAX_RECEIVED || reset_count > MAX_RESET || access_count > MAX_ACCESS) begin
+        clean_count > MAX_RECEIVED || reset_count > MAX_RESET || access_count > MAX_ACCESS ||
+        choice_count > MAX_CHOICE) begin
       $display("BENCH FAIL: case %s is larger than the bench's arrays", test_name);
       $finish;
     end
@@ -251,6 +262,7 @@ module echo_canceller_tb;
     $readmemh(hex_name("clean.hex"), clean_vectors);
     $readmemh(hex_name("rst.hex"), reset_vectors);
     $readmemh(hex_name("ops.hex"), access_vectors);
+    $readmemh(hex_name("alt.hex"), choice_vectors);
     $display("case %s: %0d reference samples, %0d descriptors, %0d subcarriers, %0d resets, %0d accesses",
              test_name, reference_count, window_count, received_count, reset_count, access_count);
 `ifdef ECHO_ENGINE_WIDTH
@@ -322,6 +334,9 @@ module echo_canceller_tb;
         transform_figure = int'(data);
       end
       $display("cycle %0d: TRANSFORM_CYCLES %0d (target 19296)", edge_index, data);
+    end
+    if ((flags & FLAG_RACE) != 0 && response == 2'd0) begin
+      race_served[access_high(index) & 255]++;
     end
     if ((flags & FLAG_DONE_WINDOW) != 0 && (done < access_done_low(index) || done > access_done_high(index))) begin
       fail($sformatf("%s completed at traffic cycle %0d, expected %0d .. %0d", access_text(index), done,
@@ -547,6 +562,30 @@ module echo_canceller_tb;
     end
   endtask
 
+  // Pick the expected word of a subcarrier whose coefficient depends on how many racing writes came first
+  function automatic logic [39:0] chosen(int index, logic [39:0] expected);
+    bit listed;
+    int group;
+    listed = 1'b0;
+    while (choice_next < choice_count && int'(choice_vectors[choice_next][87:56]) < index) begin
+      choice_next++;
+    end
+    for (int i = choice_next; i < choice_count && int'(choice_vectors[i][87:56]) == index; i++) begin
+      listed = 1'b1;
+      group = int'(choice_vectors[i][55:48]);
+      if (int'(choice_vectors[i][47:32]) == race_served[group]) begin
+        $display("cycle %0d: subcarrier %0d follows %0d racing writes of train %0d", edge_index, index,
+                 race_served[group], group);
+        return {expected[39:32], choice_vectors[i][31:0]};
+      end
+    end
+    if (listed) begin
+      fail($sformatf("subcarrier %0d has no expected value after %0d racing writes of train %0d", index,
+                     race_served[group], group));
+    end
+    return expected;
+  endfunction
+
   // Cleaned output
   task automatic check_output();
     int latency;
@@ -566,7 +605,7 @@ module echo_canceller_tb;
         if (latency != LATENCY) begin
           fail($sformatf("subcarrier %0d left after %0d cycles, expected %0d", clean_next, latency, LATENCY));
         end
-        expected = clean_next < clean_count ? clean_vectors[clean_next] : 40'hFF_FFFF_FFFF;
+        expected = clean_next < clean_count ? chosen(clean_next, clean_vectors[clean_next]) : 40'hFF_FFFF_FFFF;
         if (clean_tag !== accepted_tag[0] || clean_tag !== expected[39:32] || clean_data !== expected[31:0]) begin
           fail($sformatf("subcarrier %0d: tag 0x%02h data 0x%08h, expected tag 0x%02h data 0x%08h", clean_next,
                          clean_tag, clean_data, expected[39:32], expected[31:0]));
