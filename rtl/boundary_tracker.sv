@@ -98,6 +98,7 @@ module boundary_tracker (
   logic [11:0]       descriptor_offset;
 
   logic [13:0]       sample_count;
+  logic [13:0]       sample_count_next;
   logic              count_wrapped;
   logic [11:0]       ring_rows;
   logic [3:0]        occupancy;
@@ -205,14 +206,24 @@ module boundary_tracker (
   assign ring_wr_data = staging_rows[ring_rows[0]];
   assign occupancy_next = occupancy + {3'd0, sample_accept} - {ring_write, 2'b00};
 
+  // Keep the next count ready in a register, because the reference port's
+  // budget leaves too little of the cycle for an increment after ref_valid.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       sample_count <= '0;
+      sample_count_next <= 14'd1;
+    end else if (sample_accept) begin
+      sample_count <= sample_count_next;
+      sample_count_next <= sample_count_next + 14'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
       count_wrapped <= 1'b0;
       ring_rows <= '0;
       ref_ready <= port_rst_n;
     end else begin
-      sample_count <= sample_count + 14'(sample_accept);
       count_wrapped <= count_wrapped | sample_count[13];
       ring_rows <= ring_rows + 12'(ring_write);
       ref_ready <= port_rst_n & (occupancy_next < 4'd8);
@@ -380,7 +391,7 @@ module boundary_tracker (
       if (owner_done) begin
         owner_ready <= 1'b1;
       end
-      if (owner_burst_begins) begin
+      if (owner_burst_begins | (owner_ready & burst_start & (burst_tag == owner_tag))) begin
         owner_started <= 1'b1;
       end
     end
