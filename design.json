@@ -33,7 +33,7 @@
   "model": "model/echo_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_max_transform_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

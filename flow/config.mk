@@ -1,0 +1,61 @@
+# Echo canceller flow settings
+
+export FLOW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+
+export DESIGN_NAME = echo_canceller
+export DESIGN_NICKNAME = echo_canceller
+export PLATFORM = asap7
+
+# Sources
+export VERILOG_FILES = $(FLOW_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_INCLUDE_DIRS = $(FLOW_ROOT)/rtl
+export SDC_FILE = $(FLOW_ROOT)/flow/flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE :=
+# Booth multipliers: the default array mapping left the canceller's 8 x 17 products 60 ps short at placement.
+export SYNTH_ARGS = -noabc -booth
+export ABC_CLOCK_PERIOD_IN_PS = 976
+# The twiddle table is a constant table, which Yosys infers as a 512 x 16 ROM before it maps it to gates.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Analysis corners
+# The R driver named by the port constraints needs its library, and its cells are on the dont-use list.
+DRIVER_LIB_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+DRIVER_LIB_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DRIVER_LIB_SLOW) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DRIVER_LIB_FAST) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 48
+export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan_slvt.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
+export MACRO_CHANNEL = 20
+# The SRAMs are placed by script. With no halo, the macro placer finds them all fixed and skips.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/flow/supply_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/detail_place.tcl
+export SLVT_SHARE_LIMIT = 25
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/layer_rc.tcl

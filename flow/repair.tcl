@@ -1,0 +1,23 @@
+# Setup repair under the SLVT cap
+
+source [file join $::env(FLOW_ROOT) flow slvt_cap.tcl]
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+
+estimate_parasitics -placement
+report_slvt "before repair"
+
+# Repair with LVT cells first
+set_dont_use $slvt_cells
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+report_slvt "after LVT repair"
+
+# Let SLVT cells in where LVT ones are not enough
+unset_dont_use $slvt_cells
+set_dont_use $::env(DONT_USE_CELLS)
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -skip_last_gasp
+  report_slvt "after SLVT repair"
+}
+
+# Bring the share back within the cap
+cap_slvt $::env(SLVT_SHARE_LIMIT)
