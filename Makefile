@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/echo_canceller.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all twiddle model-test lock bench function ci signoff-early clean-signoff
+.PHONY: all twiddle model-test unit bench function ci
 
 all: ci
 
@@ -19,6 +19,13 @@ rtl/twiddle_rom.svh: model/gen_twiddle_table.py
 model-test:
 	$(PYTHON) model/run_tests.py
 
+# Unit benches
+unit:
+	bash tests/unit/run_engine.sh
+	bash tests/unit/run_canceller.sh
+	bash tests/unit/run_tracker.sh
+	bash tests/unit/run_control_port.sh
+
 # Lock, design and bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
@@ -30,4 +37,4 @@ function:
 include flow/flow.mk
 
 # Continuous integration
-ci: model-test function ci-flow
+ci: model-test unit function ci-flow

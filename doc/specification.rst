@@ -543,9 +543,14 @@ Floorplan and clocking
 The macros are 16.72 x 84 um each, 14,045 um2 together, with all pins on one
 long edge (M4). The outline is a rectangle twice as wide as it is tall, set at
 48% utilization (cells, taps and macros over the core, as sign-off counts it)
-from the post-scan cell area of the synthesized netlist. At the planned
-6,300 um2 of cells the core is about 42,400 um2, 291 x 146 um. Two macro
-heights (168 um) exceed the core height, so no two macros share an x span.
+from the post-scan cell area of the synthesized netlist, which the floorplan
+script computes by counting every flip-flop at its scan twin's area. The
+plan's 6,300 um2 of cells would give a core of about 291 x 146 um. The first
+synthesis at W = 4 gives 9,844 um2 after scan, so the core is
+(9,844 + 14,045 + taps) / 0.48, about 50,200 um2, or 319.1 x 157.4 um, inside a die of
+323.5 x 161.7 um with a 2.16 um margin (``runs/03-first-placement.rst``). Two
+macro heights (168 um) exceed the core height, so no two macros share an x
+span.
 
 * History and working macros stand upright along the south edge as four
   face-to-face pairs, west to east H0|H1, H2|H3, W0|W1, W2|W3. Each pair's pins

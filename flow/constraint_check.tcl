@@ -1,10 +1,11 @@
 # Constraint check
 
 # Read each mode's constraints on the stitched netlist, and stop on a name that matches nothing or an unconstrained endpoint.
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : [file join $::env(FLOW_ROOT) constraints]}]
 set faults 0
 foreach mode {func shift} {
   utl::teeStringBegin
-  read_sdc [file join $::env(FLOW_ROOT) constraints $mode.sdc]
+  read_sdc [file join $constraints_dir $mode.sdc]
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set log [utl::teeStringEnd]
 

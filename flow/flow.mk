@@ -43,7 +43,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-done ci-flow check-floorplan check-floorplan-fails
+.PHONY: synth floorplan place place-done ci-flow check-floorplan check-floorplan-fails flow-checks-fails
 
 synth:
 	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL found (design.json or rtl/*.sv)"; exit 1; }
@@ -81,7 +81,14 @@ check-floorplan-fails:
 	@grep -q '^check: .* checks failed' $(FLOW_WORK)/damaged/check.log || { echo "flow: the check did not finish"; exit 1; }
 	@echo "flow: the check failed on each damage, as it must"
 
+# Show the constraint and supply checks failing on bad inputs
+flow-checks-fails:
+	@mkdir -p $(FLOW_WORK)/damaged
+	FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(FLOW_CHECK_ODB) DAMAGED_DIR=$(FLOW_WORK)/damaged \
+	  openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/checks_fail.tcl
+
 ci-flow: place
 	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) --out $(FLOW_BUILD)/signoff-early --early $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fails
+	$(MAKE) --no-print-directory flow-checks-fails
