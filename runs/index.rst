@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS in ps; hold is
+at FF. A dash means the stage did not produce the figure.
+
+=== ============================ ============ ============== ======== ========= ====== ========= ========= ================
+No  Run                          Commit       Stage reached  WNS      TNS       Hold   Overflow  DRC       Area (um2)
+=== ============================ ============ ============== ======== ========= ====== ========= ========= ================
+01  first synthesis, W = 4       33edac8      synthesis      -        -         -      -         -         22,884 with SRAMs
+01  first synthesis, W = 8       33edac8      synthesis      -        -         -      -         -         27,465 with SRAMs
+02  mutants, first               f644e69      bench          -        -         -      -         -         -
+02  mutants, after fixes         5aab954      bench          -        -         -      -         -         -
+03  placement A                  33edac8      detailed place -59.1    -935      -      -         -         24,304 (core 50,226)
+03  placement B                  098e460      detailed place -4.7     -18.6     -      -         -         24,277 (core 50,226)
+=== ============================ ============ ============== ======== ========= ====== ========= ========= ================
+
+Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
+``03-first-placement.rst``.
