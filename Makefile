@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/echo_canceller.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all twiddle model-test unit bench function ci
+.PHONY: all twiddle model-test unit bench function own-checks ci
 
 all: ci
 
@@ -35,6 +35,10 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
 include flow/flow.mk
+include checks/checks.mk
+
+# Scan shift and four-state reset checks, each also on a damaged copy
+own-checks: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
 
 # Continuous integration
-ci: model-test unit function ci-flow
+ci: model-test unit function ci-flow own-checks

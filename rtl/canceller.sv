@@ -57,8 +57,7 @@ module canceller (
     ACCESS_READ,
     ACCESS_DATA,
     ACCESS_WRITE,
-    ACCESS_DONE,
-    ACCESS_HOLD
+    ACCESS_DONE
   } access_state_t;
 
   // Saturate a difference to 16 bits
@@ -203,6 +202,7 @@ module canceller (
   logic [3:0]  occupancy;
 
   access_state_t access_state;
+  logic          wait_release;
   logic        access_take;
   logic        access_write;
   logic [10:0] access_index;
@@ -602,7 +602,7 @@ module canceller (
   end
 
   // Coefficient access from the control port
-  assign access_take = (access_state == ACCESS_IDLE) & coef_req & ~busy & rst_n_q;
+  assign access_take = (access_state == ACCESS_IDLE) & coef_req & ~wait_release & ~busy & rst_n_q;
   assign access_macro = access_index[2];
   assign access_read_now = access_state == ACCESS_READ;
   // A write is made only if the core reset has not started by its edge, so
@@ -610,10 +610,20 @@ module canceller (
   assign access_write_now = (access_state == ACCESS_WRITE) & rst_n_q & port_rst_n;
 
   // Abandon an access at a core reset, and wait for its request to fall so
-  // that the abandoned request is not served after the reset.
+  // that the abandoned request is not served after the reset. The wait is a
+  // flag of its own, because a state reset taken from coef_req gave a loop
+  // that stayed unknown in four-state simulation of the netlist.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      wait_release <= coef_req;
+    end else if (!coef_req) begin
+      wait_release <= 1'b0;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n_q) begin
-      access_state <= coef_req ? ACCESS_HOLD : ACCESS_IDLE;
+      access_state <= ACCESS_IDLE;
       coef_ack <= 1'b0;
     end else begin
       case (access_state)
@@ -647,8 +657,7 @@ module canceller (
           end
         end
         default: begin
-          if (!coef_req)
-            access_state <= ACCESS_IDLE;
+          access_state <= ACCESS_IDLE;
         end
       endcase
     end
