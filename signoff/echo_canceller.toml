@@ -2,10 +2,15 @@ include = "signoff/echo_canceller.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# The final stage can be set to an earlier database while the flow is under way
+[vars]
+results = "build/flow/results/asap7/echo_canceller/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/echo_canceller/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/echo_canceller/base/6_final.odb"
-gds = "build/flow/results/asap7/echo_canceller/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +35,13 @@ top = "echo_canceller_tb"
 files = ["tb/echo_canceller_tb.sv"]
 defines = ["ECHO_ENGINE_WIDTH=8"]
 plusargs = ["+test=w8", "+test=lost"]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the control port answers only OKAY (0) or SLVERR (2), as the interface document specifies, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb"]
+reason = "only aligned 32-bit accesses exist: the two low address bits and the write strobes are ignored, as the interface document specifies"
