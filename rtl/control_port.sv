@@ -305,7 +305,9 @@ module control_port (
   end
 
   // Gate the register and data flops
-  assign register_enable = ~ctl_rst_n_q | launch | control_write | edge_write | read_load;
+  // The enable covers every cycle that can load them, from the AXI valids and
+  // the state alone, so that the core reset input stays off the gate's enable.
+  assign register_enable = ~ctl_rst_n_q | axi_awvalid | axi_arvalid | (state != PORT_IDLE);
 
   clock_gate u_register_gate (
     .clk(ctl_clk),
