@@ -356,9 +356,11 @@ In normal operation:
    15 cycles after the window is prepared.
 
 Window states. A descriptor is accepted into a queue of two pending windows.
-It is classified in the cycle after its acceptance and enters the queue in the
+It is classified two cycles after its acceptance and enters the queue in the
 next, if a place is free after that cycle's removals; a stale descriptor takes
-no place.
+no place. Reference samples pass an input register at the port, so the extra
+cycle lets the count include a sample transferred at the descriptor's own
+edge.
 The oldest pending window starts in the engine when the buffers are free and
 its samples are in the history. It then owns both buffers, first while it is
 computed and then while it is prepared, until its burst ends or it is

@@ -98,7 +98,12 @@ module boundary_tracker (
   logic [11:0]       descriptor_offset;
 
   logic [13:0]       sample_count;
-  logic [13:0]       sample_count_next;
+  logic              reference_transfer;
+  logic              classify_due;
+  logic [7:0]        classify_due_tag;
+  logic [11:0]       classify_due_offset;
+  logic              reference_taken;
+  logic [31:0]       reference_data;
   logic              count_wrapped;
   logic [11:0]       ring_rows;
   logic [3:0]        occupancy;
@@ -197,8 +202,29 @@ module boundary_tracker (
     end
   end
 
+  // Hold it a cycle, so that the count includes a sample transferred at the
+  // descriptor's own edge, which the reference input register holds a cycle
+  always_ff @(posedge clk) begin
+    classify_due <= descriptor_valid;
+    if (descriptor_valid) begin
+      classify_due_tag <= descriptor_tag;
+      classify_due_offset <= descriptor_offset;
+    end
+  end
+
+  // Register each reference sample at the port
+  // The port's budget leaves too little of the cycle for the count and the
+  // staging behind ref_valid, so a sample is counted in the cycle after its
+  // transfer. A transfer at the edge at which rst_n is first low is dropped.
+  assign reference_transfer = ref_valid & ref_ready;
+
+  always_ff @(posedge clk) begin
+    reference_taken <= reference_transfer & port_rst_n;
+    reference_data <= ref_data;
+  end
+
   // Count reference samples and ring rows
-  assign sample_accept = ref_valid & ref_ready;
+  assign sample_accept = reference_taken;
   assign occupancy = 4'(sample_count - {ring_rows, 2'b00});
   assign ring_wr_valid = (occupancy >= 4'd4) & ~write_blocked;
   assign ring_write = ring_wr_valid & ring_wr_ready;
@@ -206,15 +232,11 @@ module boundary_tracker (
   assign ring_wr_data = staging_rows[ring_rows[0]];
   assign occupancy_next = occupancy + {3'd0, sample_accept} - {ring_write, 2'b00};
 
-  // Keep the next count ready in a register, because the reference port's
-  // budget leaves too little of the cycle for an increment after ref_valid.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       sample_count <= '0;
-      sample_count_next <= 14'd1;
     end else if (sample_accept) begin
-      sample_count <= sample_count_next;
-      sample_count_next <= sample_count_next + 14'd1;
+      sample_count <= sample_count + 14'd1;
     end
   end
 
@@ -226,7 +248,8 @@ module boundary_tracker (
     end else begin
       count_wrapped <= count_wrapped | sample_count[13];
       ring_rows <= ring_rows + 12'(ring_write);
-      ref_ready <= port_rst_n & (occupancy_next < 4'd8);
+      // Leave room for the sample in the input register
+      ref_ready <= port_rst_n & ((occupancy_next + {3'd0, reference_transfer}) < 4'd8);
     end
   end
 
@@ -240,13 +263,13 @@ module boundary_tracker (
 
   always_ff @(posedge staging_clk) begin
     if (sample_accept) begin
-      staging_rows[sample_count[2]][sample_count[1:0]] <= ref_data;
+      staging_rows[sample_count[2]][sample_count[1:0]] <= reference_data;
     end
   end
 
   // Unwrap the offset against the sample count
   // The distance c - s lies in 0 .. 4095, so the lead is the distance less N.
-  assign distance = sample_count[11:0] - descriptor_offset;
+  assign distance = sample_count[11:0] - classify_due_offset;
   assign descriptor_start = sample_count - {2'b00, distance};
   assign count_small = ~count_wrapped & ~sample_count[13];
   assign absolute_start = {2'b00, sample_count[12:0]} - {3'b000, distance};
@@ -260,13 +283,13 @@ module boundary_tracker (
     if (!rst_n_q) begin
       classify_valid <= 1'b0;
     end else begin
-      classify_valid <= descriptor_valid;
+      classify_valid <= classify_due;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (descriptor_valid) begin
-      classify_tag <= descriptor_tag;
+    if (classify_due) begin
+      classify_tag <= classify_due_tag;
       classify_start <= descriptor_start;
       classify_near <= descriptor_near;
       classify_stale <= descriptor_stale;
@@ -316,7 +339,7 @@ module boundary_tracker (
     new_entry.tag = classify_tag;
     new_entry.start = classify_start;
     new_entry.near_reset = classify_near;
-    new_entry.age = 16'd2;
+    new_entry.age = 16'd3;
 
     for (int k = 0; k < 2; k++) begin
       aged[k] = pending[k];
