@@ -59,3 +59,30 @@ export SLVT_SHARE_LIMIT = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/layer_rc.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(FLOW_ROOT)/flow/clock_tree.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route_repair.tcl
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Final
+export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_timing.tcl
+
+# ECO
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
+# Views
+DRIVER_LIB_TYPICAL = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(DRIVER_LIB_TYPICAL) $(ADDITIONAL_LIBS)

@@ -27,10 +27,11 @@ FLOW_PLACE_DONE_INPUTS = flow/repair.tcl flow/slvt_cap.tcl flow/detail_place.tcl
 
 # Run ORFS steps when the content of a stage's inputs, or of an earlier stage's, has changed.
 # Each stage reads its own section of flow/config.mk.
-# $(1) stage, $(2) earlier stage, $(3) inputs, $(4) config.mk sections, $(5) result, $(6) ORFS steps
+# $(1) stage, $(2) earlier stage, $(3) inputs, $(4) config.mk sections, $(5) result, $(6) ORFS steps,
+# $(7) a command of the project's own, run ahead of the ORFS steps
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( { $(if $(2),cat $(FLOW_STAMPS)/$(2).hash;) echo '$(FLOW_DONT_USE) $(FLOW_RTL) $(6)'; sha256sum $(3); \
+	@hash=$$( { $(if $(2),cat $(FLOW_STAMPS)/$(2).hash;) echo '$(FLOW_DONT_USE) $(FLOW_RTL) $(6)'; $(if $(7),echo '$(7)';) sha256sum $(3); \
 	  awk '/^# [^.]*$$/{keep = index("$(4)", substr($$0, 3) "|") > 0} keep' flow/config.mk; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).hash 2>/dev/null)" ]; then \
 	  echo "flow: $(1) is up to date"; \
@@ -38,7 +39,7 @@ define flow_stage
 	  rm -f $(FLOW_STAMPS)/$(1).hash; \
 	  echo "flow: running $(1)"; \
 	  start=$$(date +%s); \
-	  $(FLOW_ORFS) $(6) && echo $$hash > $(FLOW_STAMPS)/$(1).hash && \
+	  $(if $(7),$(7) &&) $(if $(6),$(FLOW_ORFS) $(6) &&) echo $$hash > $(FLOW_STAMPS)/$(1).hash && \
 	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
@@ -92,3 +93,74 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fails
 	$(MAKE) --no-print-directory flow-checks-fails
+
+# Clock tree to GDS
+FLOW_CTS_INPUTS = flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl \
+	flow/useful_skew.tcl flow/slvt_cap.tcl
+FLOW_GRT_INPUTS = flow/global_route.tcl flow/global_route_repair.tcl flow/clock_report.tcl flow/slvt_cap.tcl
+FLOW_ROUTE_INPUTS = flow/supply_check.tcl flow/layer_rc.tcl
+FLOW_FINAL_INPUTS = flow/layer_rc.tcl flow/final_timing.tcl flow/clock_report.tcl
+
+.PHONY: cts grt route final eco views signoff
+
+cts: place-done
+	$(call flow_stage,cts,place-done,$(FLOW_CTS_INPUTS),Clock tree|,$(FLOW_RESULTS)/4_cts.odb,SKIP_REPORT_METRICS=1 do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call flow_stage,grt,cts,$(FLOW_GRT_INPUTS),Global route|,$(FLOW_RESULTS)/5_1_grt.odb,SKIP_REPORT_METRICS=1 do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),Detailed route|,$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call flow_stage,final,route,$(FLOW_FINAL_INPUTS),Final|,$(FLOW_RESULTS)/6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# Timing ECO on the routed database
+# The ECO writes the fill stage of its own ORFS variant, and ORFS then writes that variant's final database and GDS,
+# which sign-off reads. With nothing to repair, the variant holds the routed database unchanged.
+FLOW_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/eco
+FLOW_ECO_INPUTS = flow/eco.tcl flow/timing_report.tcl flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc constraints/shift.sdc \
+	flow/clock_report.tcl flow/slvt_cap.tcl flow/layer_rc.tcl flow/final_timing.tcl
+FLOW_ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco
+FLOW_ECO = $(FLOW_ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	$(FLOW_ECO_ORFS) do-6_report do-gds && \
+	$(FLOW_ECO_ORFS) REPORT_MODE=func run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_func && \
+	$(FLOW_ECO_ORFS) REPORT_MODE=shift run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_shift
+
+eco: final
+	$(call flow_stage,eco,final,$(FLOW_ECO_INPUTS),ECO|,$(FLOW_FINAL)/6_final.gds,,$(FLOW_ECO))
+
+# Hand-off views
+# Each Liberty corner is written in an openroad session of its own.
+FLOW_VIEWS = $(FLOW_WORK)/views
+FLOW_VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
+FLOW_VIEW = $(FLOW_ORFS) FLOW_VARIANT=eco VIEWS_DIR=$(FLOW_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
+FLOW_VIEW_SESSIONS = mkdir -p $(FLOW_VIEWS) && cp $(FLOW_FINAL)/6_final.gds $(FLOW_VIEWS)/echo_canceller.gds && \
+	cp $(FLOW_FINAL)/6_final.v $(FLOW_VIEWS)/echo_canceller.v && \
+	$(FLOW_VIEW) VIEW=abstract RUN_LOG_NAME_STEM=7_views_abstract && \
+	$(FLOW_VIEW) VIEW=liberty VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_slow && \
+	$(FLOW_VIEW) VIEW=liberty VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_typical && \
+	$(FLOW_VIEW) VIEW=liberty VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_fast
+
+views: eco
+	$(call flow_stage,views,eco,$(FLOW_VIEWS_INPUTS),Views|,$(FLOW_VIEWS)/echo_canceller_fast.lib,,$(FLOW_VIEW_SESSIONS))
+
+# Full sign-off: every stage to GDS, the views, the sign-off command and the project's own checks
+# A failing step does not stop the later ones, so that one run shows every miss.
+FLOW_OWN_CHECKS = scan-shift reset-xcheck
+
+signoff:
+	$(MAKE) --no-print-directory views
+	@failed=""; \
+	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || failed="$$failed check-floorplan"; \
+	for target in $(FLOW_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
+	  if [ $$? -eq 2 ]; then \
+	    echo "flow: the check $$target has no make target"; failed="$$failed $$target"; \
+	  else \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flow: sign-off failed in:$$failed"; exit 1; fi; \
+	echo "flow: sign-off and the project's checks passed"

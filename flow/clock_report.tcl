@@ -1,0 +1,127 @@
+# Clock arrival figures
+
+# Clock arrival at a clock pin in ps
+# The late arrival is taken at the slow corner (max), the early one at the fast corner (min).
+# Arrivals are read as they stand, so a batch of queries starts with update_arrivals.
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
+}
+
+proc clock_arrival {pin min_max} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc clock_pin_of {inst} {
+  return [get_pins -of_objects $inst -filter "is_clock"]
+}
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Registers of each clock, by name of their clock pin
+proc registers_by_clock {} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match SDF* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      dict lappend found [get_name $clock] $pin
+    }
+  }
+  return $found
+}
+
+# Clock pins of the registers that capture from inputs or launch to outputs
+# The scan enable reaches every register and is left out.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk ctl_clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set pins {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[get_property $end endpoint] instance]
+    if {[string match SDF* [get_property $inst ref_name]]} {
+      lappend pins [get_full_name [clock_pin_of $inst]]
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[get_property $end startpoint] instance]
+    if {[string match SDF* [get_property $inst ref_name]]} {
+      lappend pins [get_full_name [clock_pin_of $inst]]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Registers at the ends of paths between two clocks
+proc crossing_registers {from to} {
+  set launch {}
+  set capture {}
+  foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set start [[get_property $end startpoint] instance]
+    if {[string match SDF* [get_property $start ref_name]]} {
+      lappend launch [get_full_name [clock_pin_of $start]]
+    }
+    set finish [[get_property $end endpoint] instance]
+    if {[string match SDF* [get_property $finish ref_name]]} {
+      lappend capture [get_full_name [clock_pin_of $finish]]
+    }
+  }
+  return [list [lsort -unique $launch] [lsort -unique $capture]]
+}
+
+# Mean arrival of core_clk minus that of ctl_clk at the crossing registers, in ps, for max and min
+proc crossing_offset {} {
+  update_arrivals
+  lassign [crossing_registers core_clk ctl_clk] core_pins control_pins
+  lassign [crossing_registers ctl_clk core_clk] more_control more_core
+  set core_pins [lsort -unique [concat $core_pins $more_core]]
+  set control_pins [lsort -unique [concat $control_pins $more_control]]
+  set offsets {}
+  foreach min_max {max min} {
+    set core [lmap name $core_pins {clock_arrival [get_pins $name] $min_max}]
+    set control [lmap name $control_pins {clock_arrival [get_pins $name] $min_max}]
+    lappend offsets [expr {[average $core] - [average $control]}]
+  }
+  return $offsets
+}
+
+# Print latency, skew, port registers and crossings at both corners
+proc report_clock_arrival {{label ""}} {
+  update_arrivals
+  set registers [registers_by_clock]
+  set ports [port_registers]
+  foreach clock [lsort [dict keys $registers]] {
+    foreach {min_max corner} {max slow min fast} {
+      set arrivals {}
+      foreach pin [dict get $registers $clock] {
+        dict set arrivals [get_full_name $pin] [clock_arrival $pin $min_max]
+      }
+      set values [lsort -real [dict values $arrivals]]
+      set mean [average $values]
+      set worst 0.0
+      set worst_pin ""
+      foreach name $ports {
+        if {[dict exists $arrivals $name] && abs([dict get $arrivals $name] - $mean) > abs($worst)} {
+          set worst [expr {[dict get $arrivals $name] - $mean}]
+          set worst_pin $name
+        }
+      }
+      puts [format "clock: %s%s at %s: %d registers, mean %.1f ps, %.1f to %.1f ps, skew %.1f ps, port registers within %.1f ps (%s)" \
+        $label $clock $corner [llength $values] $mean [lindex $values 0] [lindex $values end] \
+        [expr {[lindex $values end] - [lindex $values 0]}] $worst $worst_pin]
+    }
+  }
+  lassign [crossing_offset] slow fast
+  puts [format "clock: %scrossings, core_clk later than ctl_clk by %.1f ps at slow and %.1f ps at fast" $label $slow $fast]
+}

@@ -1,0 +1,143 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(FLOW_ROOT) flow clock_report.tcl]
+source [file join $::env(FLOW_ROOT) flow slvt_cap.tcl]
+
+# Read the routed database with both corners
+set routed $::env(ECO_SOURCE)/6_final.odb
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $routed
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(FLOW_ROOT) flow layer_rc.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extract with the platform's rules, and read the result into each corner
+define_process_corner -ext_model_index 0 X
+proc read_parasitics {name} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_parasitics $name
+}
+
+proc report_figures {step} {
+  report_clock_arrival "$step, "
+  report_slvt $step
+  puts [format "eco: %s, setup worst %.1f ps, total %.0f ps, hold worst %.1f ps, total %.0f ps" $step \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+}
+
+# Time the routed block as sign-off does
+# Extraction drops the router's patches, so a database is never written after it unless it is routed again.
+# The constraints place the port budgets at the mean clock arrival, which needs the parasitics, and the
+# parasitics are read again after them, because the timer takes a load set after a read only at the next read.
+extract 6_eco_before
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+read_parasitics 6_eco_before
+report_figures "routed"
+
+# Keep the routed database where nothing violates
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "eco: no setup or hold violation, the routed database is kept as it is"
+  file copy -force $routed $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
+# Record every cell and the pins of every net
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc pins_of {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort $pins]
+}
+set nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets [$net getName] [pins_of $net]
+  }
+}
+
+# Repair on the extracted parasitics
+remove_fillers
+global_route -start_incremental
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
+if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
+  set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $slvt_cells
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+cap_slvt $::env(SLVT_SHARE_LIMIT)
+
+# Legalize the new and resized cells, with every other cell held in place
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
+      [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Find the nets whose pins changed, moved or were resized, and take up their wires
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] ||
+      [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [pins_of $net])} {
+    dict set changed [$net getName] 1
+  }
+}
+set unwired 0
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets changed, $unwired wires taken up"
+
+# Route the changed nets again
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the repaired database, then time it
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extract 6_eco_after
+report_figures "after the ECO"
