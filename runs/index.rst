@@ -13,7 +13,12 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 02  mutants, after fixes         5aab954      bench          -        -         -      -         -         -
 03  placement A                  33edac8      detailed place -59.1    -935      -      -         -         24,304 (core 50,226)
 03  placement B                  098e460      detailed place -4.7     -18.6     -      -         -         24,277 (core 50,226)
+04  reset check, first           098e460      synthesis      -        -         -      -         -         -
+06  first full pass, tree        9df4951      clock tree     -29.0    -76       +9.9   -         -         -
+06  first full pass, routed      9df4951      GDS            -17.6    -141      -7.5   0         0 router  24,793 (core 50,407)
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
-``03-first-placement.rst``.
+``03-first-placement.rst``, ``04-own-checks.rst``, ``05-before-routing.rst``,
+``06-first-full-pass.rst``. The DRC count of run 06 is the router's own
+check; the kit deck's result is in the record.
