@@ -75,7 +75,10 @@ structure,
 crossings
 size            pass
 lvs             pass     metal and vias traced to every pin; SRAMs as black boxes
-drc             see the run table
+drc             fail     102 markers of M6.W.2 (M6 over 640 nm wide) and 16 of
+                         V7.M7.EN.1 (V7 enclosure by M7), at the grid's via stacks
+                         from M5 to M8, on 113 of 561 windows; 25,003 markers in 15
+                         rules that stock blocks also break are not judged
 =============== ======== ==========================================================
 
 Causes and fixes
@@ -100,6 +103,9 @@ Causes and fixes
   and every check that reads the final netlist.
 * Supply pins of the clock tree buffers and the scan ports' buffers are not
   handled by the flow yet.
+* The power grid's connections from M5 to M8 stack vias whose M6 and M7
+  pads break M6.W.2 and V7.M7.EN.1; the via arrays need limits or
+  intermediate straps.
 
 Not run in this pass: the ECO stage, the hand-off views, ``make signoff`` from
 a clean checkout, gatesim on the final netlist, IR drop and power (blocked by

@@ -15,10 +15,11 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 03  placement B                  098e460      detailed place -4.7     -18.6     -      -         -         24,277 (core 50,226)
 04  reset check, first           098e460      synthesis      -        -         -      -         -         -
 06  first full pass, tree        9df4951      clock tree     -29.0    -76       +9.9   -         -         -
-06  first full pass, routed      9df4951      GDS            -17.6    -141      -7.5   0         0 router  24,793 (core 50,407)
+06  first full pass, routed      9df4951      GDS            -17.6    -141      -7.5   0         118 deck  24,793 (core 50,407)
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``03-first-placement.rst``, ``04-own-checks.rst``, ``05-before-routing.rst``,
-``06-first-full-pass.rst``. The DRC count of run 06 is the router's own
-check; the kit deck's result is in the record.
+``06-first-full-pass.rst``. The DRC count of run 06 is the kit deck's, on
+113 of 561 windows, beyond the rules that stock blocks break; the router's
+own check found none.

@@ -29,7 +29,7 @@ cells grey.
 | Clock tree | skew and port registers per sign-off | latency 325 ps, skew 84 ps, port registers within 21 ps of the mean, clock slew 36 ps (passes) | run 06 |
 | Size | about 50,000 cells | 75,103 after synthesis, 82,201 placed (see below) | [run 01](runs/01-first-synthesis.rst), run 03 B |
 | Outline | 2:1 at 48% utilization | die 323.5 x 161.7 um, 47.9% at the floorplan, 49.5% routed | runs 03 B and 06 |
-| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations, nothing above M7; LVS passes | run 06 |
+| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations, nothing above M7; LVS passes; the kit deck finds 118 markers at the grid's M5-M8 via stacks | run 06 |
 | SLVT share | at most 25% of cells | 5.0% placed, 5.5% after the tree | runs 03 B and 06 |
 | I/O budgets | 440, 535, 390 and 980 ps | in `constraints/func.sdc`; `signoff --early` passes; full timing not run | CI |
 | Static IR drop | at most 3% per rail | not measured yet | |
