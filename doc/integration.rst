@@ -25,7 +25,9 @@ View                         Content
 ============================ ==================================================
 
 The timing models are written from constraints without a driving cell on the
-clock port, so that the top's own clock buffer is not counted twice.
+clock port, so that the top's own clock buffer is not counted twice. The
+block is not signed off yet, and no views have been handed over; the first
+pass to GDS and its misses are in ``runs/06-first-full-pass.rst``.
 
 Clocks and resets
 -----------------
