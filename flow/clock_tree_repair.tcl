@@ -51,9 +51,10 @@ proc driver_of {net} {
   return ""
 }
 
+# A net must not share its name with an instance, or SPEF readers take its nodes for that instance's pins.
 proc add_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -140,6 +141,44 @@ while {$::late_slow > $step / 2 && $::late_fast > 0} {
     utl::error FLW 203 "ctl_clk is still $::late_slow ps early after $::delay_buffers delay buffers"
   }
 }
+
+# Bring early port registers to their clock's mean arrival
+# Sign-off holds the registers at the ports within 30 ps of the mean. One that arrives earlier than half a
+# buffer's delay gets a buffer of its own on its clock pin, shared with the early port registers beside it.
+set early_limit 12.0
+update_arrivals
+set registers [registers_by_clock]
+set port_pins [port_registers]
+set pulled 0
+foreach clock {core_clk ctl_clk} {
+  set arrivals {}
+  foreach pin [dict get $registers $clock] {
+    dict set arrivals [get_full_name $pin] [clock_arrival $pin max]
+  }
+  set mean [average [dict values $arrivals]]
+  set early {}
+  foreach name $port_pins {
+    if {[dict exists $arrivals $name] && [dict get $arrivals $name] - $mean < -$early_limit} {
+      set pin [get_pins $name]
+      set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+      dict lappend early [$net getName] $pin
+    }
+  }
+  dict for {net pins} $early {
+    set driver [driver_of [$block findNet $net]]
+    if {$driver eq ""} {
+      continue
+    }
+    incr pulled
+    lassign [$driver getLocation] x y
+    insert_buffer -load_pins $pins -buffer_cell $::delay_cell -buffer_name clock_port_$pulled \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron + 0.27}]]
+  }
+}
+if {$pulled > 0} {
+  estimate_parasitics -placement
+}
+puts "clock: $pulled buffers for early port registers"
 
 # Keep timing repair off the tree's buffers and inverters
 # Repair swapped tree buffers to SLVT, which moved whole branches against the rest. The clock gates stay free,

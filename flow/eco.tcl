@@ -14,6 +14,21 @@ source [file join $::env(FLOW_ROOT) flow layer_rc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Rename every net that shares its name with an instance
+# SPEF readers take such a net's nodes for the instance's pins and leave the net without parasitics.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "eco: renamed $renamed nets that shared a name with an instance"
+
+# Keep the routed database as the result unless a repair follows
+# Extraction drops the router's patches, so a database is never written after it unless it is routed again.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # Extract with the platform's rules, and read the result into each corner
 define_process_corner -ext_model_index 0 X
 proc read_parasitics {name} {
@@ -37,7 +52,6 @@ proc report_figures {step} {
 }
 
 # Time the routed block as sign-off does
-# Extraction drops the router's patches, so a database is never written after it unless it is routed again.
 # The constraints place the port budgets at the mean clock arrival, which needs the parasitics, and the
 # parasitics are read again after them, because the timer takes a load set after a read only at the next read.
 extract 6_eco_before
@@ -50,7 +64,6 @@ report_figures "routed"
 # Keep the routed database where nothing violates
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   puts "eco: no setup or hold violation, the routed database is kept as it is"
-  file copy -force $routed $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
 
@@ -71,7 +84,14 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted parasitics
+# Route every net globally first: repair rebuffers along global routes, and the incremental router tracks
+# its changes against them. A database read from disk has none, and without them repair stopped with RSZ-0074
+# or crashed in the global router. Nets that repair changes get estimates from these routes, and every other
+# net keeps its extracted parasitics.
 remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30
+est::set_parasitics_src global_routing
 global_route -start_incremental
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
@@ -104,8 +124,12 @@ foreach inst $held {
 
 # Find the nets whose pins changed, moved or were resized, and take up their wires
 set changed {}
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+  }
   if {![dict exists $cells $name] ||
       [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
     foreach iterm [$inst getITerms] {
@@ -128,7 +152,7 @@ foreach name [dict keys $changed] {
     incr unwired
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets changed, $unwired wires taken up"
+puts "eco: $added cells added, [dict size $changed] nets changed, $unwired wires taken up"
 
 # Route the changed nets again
 global_route -end_incremental
