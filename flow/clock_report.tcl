@@ -87,10 +87,13 @@ proc crossing_offset {} {
   lassign [crossing_registers ctl_clk core_clk] more_control more_core
   set core_pins [lsort -unique [concat $core_pins $more_core]]
   set control_pins [lsort -unique [concat $control_pins $more_control]]
+  if {[llength $core_pins] == 0 || [llength $control_pins] == 0} {
+    return {{} {}}
+  }
   set offsets {}
   foreach min_max {max min} {
-    set core [lmap name $core_pins {clock_arrival [get_pins $name] $min_max}]
-    set control [lmap name $control_pins {clock_arrival [get_pins $name] $min_max}]
+    set core [lsearch -all -inline -not [lmap name $core_pins {clock_arrival [get_pins $name] $min_max}] {}]
+    set control [lsearch -all -inline -not [lmap name $control_pins {clock_arrival [get_pins $name] $min_max}] {}]
     lappend offsets [expr {[average $core] - [average $control]}]
   }
   return $offsets
@@ -105,7 +108,10 @@ proc report_clock_arrival {{label ""}} {
     foreach {min_max corner} {max slow min fast} {
       set arrivals {}
       foreach pin [dict get $registers $clock] {
-        dict set arrivals [get_full_name $pin] [clock_arrival $pin $min_max]
+        set arrival [clock_arrival $pin $min_max]
+        if {$arrival ne ""} {
+          dict set arrivals [get_full_name $pin] $arrival
+        }
       }
       set values [lsort -real [dict values $arrivals]]
       set mean [average $values]
@@ -123,5 +129,9 @@ proc report_clock_arrival {{label ""}} {
     }
   }
   lassign [crossing_offset] slow fast
-  puts [format "clock: %scrossings, core_clk later than ctl_clk by %.1f ps at slow and %.1f ps at fast" $label $slow $fast]
+  if {$slow eq ""} {
+    puts "clock: ${label}no timed paths between core_clk and ctl_clk registers"
+  } else {
+    puts [format "clock: %scrossings, core_clk later than ctl_clk by %.1f ps at slow and %.1f ps at fast" $label $slow $fast]
+  }
 }

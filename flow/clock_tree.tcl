@@ -20,3 +20,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "clock: took [dict size $::sram_clocks] SRAM clock pins off the tree"
+
+# Buffer each port that meets logic without a buffer
+source [file join $::env(FLOW_ROOT) flow port_buffers.tcl]
+set buffered [bare_ports]
+add_port_buffers $buffered
+global_connect
+puts "ports: buffered [llength $buffered] ports that met logic directly [lrange $buffered 0 9]"

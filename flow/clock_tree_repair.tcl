@@ -127,6 +127,9 @@ proc delay_control_clock {count} {
 }
 set ::delay_buffers 0
 lassign [crossing_offset] ::late_slow ::late_fast
+if {$::late_slow eq ""} {
+  utl::error FLW 205 "no timed paths between core_clk and ctl_clk registers to balance the trees at"
+}
 puts [format "clock: at the crossing registers core_clk is later than ctl_clk by %.1f ps at slow and %.1f ps at fast" \
   $::late_slow $::late_fast]
 # The first buffer takes the port's long wire off its weak driver and can make the tree earlier, so the delay
@@ -209,6 +212,8 @@ proc clock_network {port} {
   }
   return $cells
 }
+# Connect the supply pins of the tree first: global_connect passes over cells held dont_touch.
+global_connect
 set held 0
 foreach port {clk ctl_clk} {
   foreach inst [clock_network $port] {
@@ -228,24 +233,28 @@ report_slvt "before repair"
 puts [format "timing: hold before repair, worst %.1f ps, total %.0f ps" \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 
+# Repair slew, capacitance and fanout on the data nets
+repair_design
+
 # Repair setup with LVT cells, then with SLVT where that is not enough
+# Gate cloning stays off, because a cloned clock gate hangs off the built tree and its enable went unrepaired.
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer,split"
 report_slvt "after LVT setup repair"
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
   report_slvt "after SLVT setup repair"
 }
 
 # Give the registers that still miss setup a later clock where the paths they launch have the time
 source [file join $::env(FLOW_ROOT) flow useful_skew.tcl]
 if {$::skew_buffers > 0} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
   report_slvt "after useful skew"
 }
 
@@ -256,9 +265,11 @@ unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
 cap_slvt $::env(SLVT_SHARE_LIMIT)
 
-# Legalize the new cells
+# Legalize the new cells and check their supply pins
 detailed_placement
 check_placement
+set ::supply_check_cells 1
+source [file join $::env(FLOW_ROOT) flow supply_check.tcl]
 estimate_parasitics -placement
 report_clock_arrival
 report_slvt "after repair"

@@ -80,8 +80,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_timing.tcl
 
 # ECO
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+# The ECO routes the whole block again, which moved hold by up to 8 ps against the repaired figure.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
 
 # Views
 DRIVER_LIB_TYPICAL = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz

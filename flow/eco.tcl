@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(FLOW_ROOT) flow clock_report.tcl]
 source [file join $::env(FLOW_ROOT) flow slvt_cap.tcl]
+source [file join $::env(FLOW_ROOT) flow port_buffers.tcl]
 
 # Read the routed database with both corners
 set routed $::env(ECO_SOURCE)/6_final.odb
@@ -24,6 +25,25 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: renamed $renamed nets that shared a name with an instance"
+
+# Connect the supply pins of held cells, which global_connect passes over
+set released {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        $inst setDoNotTouch 0
+        lappend released $inst
+        break
+      }
+    }
+  }
+}
+global_connect
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
+puts "eco: connected the supply pins of [llength $released] held cells"
 
 # Keep the routed database as the result unless a repair follows
 # Extraction drops the router's patches, so a database is never written after it unless it is routed again.
@@ -62,8 +82,9 @@ read_parasitics 6_eco_before
 report_figures "routed"
 
 # Keep the routed database where nothing violates
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: no setup or hold violation, the routed database is kept as it is"
+set bare [bare_ports]
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength $bare] == 0} {
+  puts "eco: no setup or hold violation and no bare port, the routed database is kept as it is"
   return
 }
 
@@ -84,19 +105,17 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted parasitics
-# Route every net globally first: repair rebuffers along global routes, and the incremental router tracks
-# its changes against them. A database read from disk has none, and without them repair stopped with RSZ-0074
-# or crashed in the global router. Nets that repair changes get estimates from these routes, and every other
-# net keeps its extracted parasitics.
+# Repair stops with RSZ-0074, or crashes in the global router, until the global router has run once, which
+# routes nothing on a database whose nets all have wires. Setup is repaired by sizing and Vt swaps alone,
+# because a rebuffering move asks for a global route that a net with detailed wires does not have. Repair
+# takes up the wires of each net that it changes.
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 30
-est::set_parasitics_src global_routing
-global_route -start_incremental
+global_route
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -sequence sizeup
 }
 if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
   set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
@@ -106,6 +125,11 @@ if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 cap_slvt $::env(SLVT_SHARE_LIMIT)
+
+# Buffer the ports that meet logic directly
+add_port_buffers $bare
+global_connect
+puts "eco: buffered [llength $bare] ports [lrange $bare 0 9]"
 
 # Legalize the new and resized cells, with every other cell held in place
 set held {}
@@ -122,7 +146,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Find the nets whose pins changed, moved or were resized, and take up their wires
+# Count the nets whose pins changed, moved or were resized
 set changed {}
 set added 0
 foreach inst [$block getInsts] {
@@ -144,22 +168,23 @@ foreach net [$block getNets] {
     dict set changed [$net getName] 1
   }
 }
-set unwired 0
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
+puts "eco: $added cells added, [dict size $changed] nets changed"
+
+# Route the block again on the repaired placement
+# The detailed router routed every net again over the wires that had stayed in place, and met 870,000
+# shorts in its first pass, so every signal wire is taken up and the block is routed from a fresh global route.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $added cells added, [dict size $changed] nets changed, $unwired wires taken up"
-
-# Route the changed nets again
-global_route -end_incremental
+pin_access
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1
 filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement
+set ::supply_check_cells 1
+source [file join $::env(FLOW_ROOT) flow supply_check.tcl]
 
 # Write the repaired database, then time it
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -96,8 +96,8 @@ ci-flow: place
 
 # Clock tree to GDS
 FLOW_CTS_INPUTS = flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl \
-	flow/useful_skew.tcl flow/slvt_cap.tcl
-FLOW_GRT_INPUTS = flow/global_route.tcl flow/global_route_repair.tcl flow/clock_report.tcl flow/slvt_cap.tcl
+	flow/useful_skew.tcl flow/slvt_cap.tcl flow/port_buffers.tcl flow/supply_check.tcl flow/layer_rc.tcl
+FLOW_GRT_INPUTS = flow/global_route.tcl flow/global_route_repair.tcl flow/clock_report.tcl flow/slvt_cap.tcl flow/supply_check.tcl
 FLOW_ROUTE_INPUTS = flow/supply_check.tcl flow/layer_rc.tcl
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl flow/final_timing.tcl flow/clock_report.tcl
 
@@ -119,8 +119,8 @@ final: route
 # The ECO writes the fill stage of its own ORFS variant, and ORFS then writes that variant's final database and GDS,
 # which sign-off reads. With nothing to repair, the variant holds the routed database unchanged.
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/eco
-FLOW_ECO_INPUTS = flow/eco.tcl flow/timing_report.tcl flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc constraints/shift.sdc \
-	flow/clock_report.tcl flow/slvt_cap.tcl flow/layer_rc.tcl flow/final_timing.tcl
+FLOW_ECO_INPUTS = flow/eco.tcl flow/timing_report.tcl flow/global_route.tcl flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc constraints/shift.sdc \
+	flow/clock_report.tcl flow/slvt_cap.tcl flow/layer_rc.tcl flow/final_timing.tcl flow/port_buffers.tcl flow/supply_check.tcl
 FLOW_ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco
 FLOW_ECO = $(FLOW_ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	$(FLOW_ECO_ORFS) do-6_report do-gds && \
@@ -152,14 +152,15 @@ FLOW_OWN_CHECKS = scan-shift reset-xcheck
 signoff:
 	$(MAKE) --no-print-directory views
 	@failed=""; \
-	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) || failed="$$failed signoff"; \
+	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) -D results=$(FLOW_BUILD)/results/asap7/echo_canceller/base \
+	  || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || failed="$$failed check-floorplan"; \
 	for target in $(FLOW_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
 	  if [ $$? -eq 2 ]; then \
 	    echo "flow: the check $$target has no make target"; failed="$$failed $$target"; \
 	  else \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory $$target SCAN_SHIFT_ODB=$(FLOW_FINAL)/6_final.odb || failed="$$failed $$target"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "flow: sign-off failed in:$$failed"; exit 1; fi; \

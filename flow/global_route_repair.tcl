@@ -7,6 +7,10 @@ source [file join $::env(FLOW_ROOT) flow slvt_cap.tcl]
 estimate_parasitics -global_routing
 cap_slvt $::env(SLVT_SHARE_LIMIT)
 
+# Connect and check the supply pins of the cells that repair added
+set ::supply_check_cells 1
+source [file join $::env(FLOW_ROOT) flow supply_check.tcl]
+
 # Report the figures at global route
 report_clock_arrival
 report_slvt "global route"

@@ -75,6 +75,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
 
   # Put a buffer between each group and its clock net
   # Other loads of the net, such as the next level of the tree, stay where they are.
+  set added {}
   foreach net $delayed {
     incr ::skew_buffers
     set driver [clock_driver [$block findNet $net]]
@@ -82,7 +83,13 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
     set pins [lmap inst [dict get $groups $net] {get_pins [$inst getName]/CLK}]
     insert_buffer -load_pins $pins -buffer_cell $skew_cell -buffer_name clock_skew_$::skew_buffers \
       -location [list [expr {$x / $micron}] [expr {$y / $micron + 0.27}]]
-    [clock_driver [[[lindex [dict get $groups $net] 0] findITerm CLK] getNet]] setDoNotTouch 1
+    lappend added [clock_driver [[[lindex [dict get $groups $net] 0] findITerm CLK] getNet]]
+  }
+
+  # Connect the new buffers' supply pins ahead of holding them, since global_connect passes over held cells
+  global_connect
+  foreach buffer $added {
+    $buffer setDoNotTouch 1
   }
   estimate_parasitics -placement
   puts [format "skew: round %d delayed %d register groups, setup worst %.1f ps, total %.0f ps" $round \
