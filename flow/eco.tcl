@@ -114,6 +114,80 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+# Give registers that miss setup a later clock where the paths that they launch have the time
+# The misses left after the tree are multiplier products whose paths on to the accumulators have over 200 ps
+# to spare. Each round puts one buffer on the clock pins of such registers, shared by those on one clock net.
+# Port and crossing registers keep the mean arrival that the port budgets and the crossings count from.
+# The new clock nets carry no parasitics until the block is extracted again after routing.
+proc pin_slack {name min_max} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 1e9
+  }
+  set slack [get_property $pin slack_$min_max]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+set fixed {}
+foreach name [concat [port_registers] {*}[crossing_registers core_clk ctl_clk] {*}[crossing_registers ctl_clk core_clk]] {
+  dict set fixed $name 1
+}
+set skew_cell BUFx4_ASAP7_75t_L
+set skew_room 45.0
+set skew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  # Take the names first, since a later timing query frees the path ends.
+  set names {}
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    lappend names [get_full_name [[get_property $end endpoint] instance]]
+  }
+  set groups {}
+  foreach name [lsort -unique $names] {
+    set inst [get_cells $name]
+    if {![string match SDF* [get_property $inst ref_name]] || [dict exists $fixed $name/CLK]} {
+      continue
+    }
+    if {[pin_slack $name/QN max] > $skew_room} {
+      set clock_net [[[sta::sta_to_db_inst $inst] findITerm CLK] getNet]
+      dict lappend groups [$clock_net getName] [get_pins $name/CLK]
+    }
+  }
+  if {[dict size $groups] == 0} {
+    break
+  }
+  set added {}
+  dict for {net pins} $groups {
+    incr skew_buffers
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x / [$block getDbUnitsPerMicron] / [llength $pins]}]
+      set y [expr {$y + $pin_y / [$block getDbUnitsPerMicron] / [llength $pins]}]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $skew_cell -buffer_name eco_skew_$skew_buffers \
+      -net_name eco_skew_clock_$skew_buffers -location [list $x $y]
+    set first [lindex $pins 0]
+    foreach iterm [[[[sta::sta_to_db_inst [$first instance]] findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend added [$iterm getInst]
+      }
+    }
+  }
+  global_connect
+  foreach buffer $added {
+    $buffer setDoNotTouch 1
+  }
+
+  # Time the whole block again, because arrivals kept from before the new buffers read 1.5 ns of false misses.
+  sta::delays_invalid
+  puts [format "eco: skew round %d delayed %d register groups, setup worst %.1f ps, total %.0f ps" $round \
+    [dict size $groups] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+}
+puts [format "eco: %d useful skew buffers, setup worst %.1f ps, total %.0f ps" $skew_buffers \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -sequence sizeup
 }
