@@ -148,11 +148,13 @@ views: eco
 # Full sign-off: every stage to GDS, the views, the sign-off command and the project's own checks
 # A failing step does not stop the later ones, so that one run shows every miss.
 FLOW_OWN_CHECKS = scan-shift reset-xcheck
+# Give FLOW_SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+FLOW_SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory views
 	@failed=""; \
-	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) -D results=$(FLOW_BUILD)/results/asap7/echo_canceller/base \
+	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) -D results=$(FLOW_BUILD)/results/asap7/echo_canceller/base $(FLOW_SIGNOFF_ARGS) \
 	  || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || failed="$$failed check-floorplan"; \
 	for target in $(FLOW_OWN_CHECKS); do \
@@ -165,3 +167,15 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "flow: sign-off failed in:$$failed"; exit 1; fi; \
 	echo "flow: sign-off and the project's checks passed"
+
+# Pictures for the run records
+# The congestion map reads the global route's guides, the IR drop map the voltages of sign-off's ir check.
+FLOW_PICTURES ?= $(FLOW_WORK)/pictures
+FLOW_SIGNOFF_OUT ?= build/signoff/echo_canceller
+
+.PHONY: pictures
+pictures:
+	@mkdir -p $(FLOW_PICTURES)
+	openroad -python -exit flow/layout_picture.py $(FLOW_FINAL)/6_final.odb $(FLOW_PICTURES)/routed.png
+	openroad -python -exit flow/congestion_map.py $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/route.guide $(FLOW_PICTURES)/congestion.png
+	openroad -python -exit flow/ir_map.py $(FLOW_FINAL)/6_final.odb $(FLOW_SIGNOFF_OUT)/ir 0.7 $(FLOW_PICTURES)/ir_drop.png
