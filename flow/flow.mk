@@ -169,7 +169,7 @@ signoff:
 	echo "flow: sign-off and the project's checks passed"
 
 # Pictures for the run records
-# The congestion map reads the global route's guides, the IR drop map the voltages of sign-off's ir check.
+# The congestion map reads the usage that the global router leaves on the gcell grid, the IR drop map the voltages of sign-off's ir check.
 FLOW_PICTURES ?= $(FLOW_WORK)/pictures
 FLOW_SIGNOFF_OUT ?= build/signoff/echo_canceller
 
@@ -177,5 +177,5 @@ FLOW_SIGNOFF_OUT ?= build/signoff/echo_canceller
 pictures:
 	@mkdir -p $(FLOW_PICTURES)
 	openroad -python -exit flow/layout_picture.py $(FLOW_FINAL)/6_final.odb $(FLOW_PICTURES)/routed.png
-	openroad -python -exit flow/congestion_map.py $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/route.guide $(FLOW_PICTURES)/congestion.png
+	openroad -python -exit flow/congestion_map.py $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_PICTURES)/congestion.png
 	openroad -python -exit flow/ir_map.py $(FLOW_FINAL)/6_final.odb $(FLOW_SIGNOFF_OUT)/ir 0.7 $(FLOW_PICTURES)/ir_drop.png
