@@ -26,6 +26,24 @@ foreach net [$block getNets] {
 }
 puts "eco: renamed $renamed nets that shared a name with an instance"
 
+# Give each port's net the port's name
+# The tree stage's port buffers left the port's name on the net behind the buffer, and the netlist then
+# gave that net and the port one name, with two drivers.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set inner [$block findNet [$bterm getName]]
+  if {$inner ne "NULL"} {
+    $inner rename [string map {[ _ ] {}} [$bterm getName]]_inner
+  }
+  $net rename [$bterm getName]
+  incr renamed
+}
+puts "eco: gave $renamed port nets the names of their ports"
+
 # Connect the supply pins of held cells, which global_connect passes over
 set released {}
 foreach inst [$block getInsts] {
