@@ -206,6 +206,10 @@ for {set round 1} {$round <= 3} {incr round} {
 puts [format "eco: %d useful skew buffers, setup worst %.1f ps, total %.0f ps" $skew_buffers \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 
+# Repair slew and capacitance
+# Hold buffers and resizing after the tree's repair left 26 scan enable pins at up to 0.37 ns of slew.
+repair_design -slew_margin 5 -cap_margin 5
+
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -sequence sizeup
 }
