@@ -206,6 +206,75 @@ for {set round 1} {$round <= 3} {incr round} {
 puts [format "eco: %d useful skew buffers, setup worst %.1f ps, total %.0f ps" $skew_buffers \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 
+# Split clock leaf nets that reach far
+# The control port's gated tree clocks registers that placement pulled up to 150 um from their leaf buffer,
+# which gave 133 ps of clock slew at TT against sign-off's 60 ps. Sinks more than 40 um from their driver
+# get a buffer of their own, shared with the far sinks within 30 um of them.
+set micron [$block getDbUnitsPerMicron]
+set split_buffers 0
+set added {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend sinks $inst
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $micron} {
+      lappend far $sink
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [[lindex $far 0] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign [$sink getLocation] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30 * $micron} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      lassign [$sink getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x / double($micron) / [llength $group]}]
+      set y [expr {$y + $sink_y / double($micron) / [llength $group]}]
+    }
+    incr split_buffers
+    set pins [lmap sink $group {get_pins [string map {\\ {}} [$sink getName]]/CLK}]
+    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name eco_clock_split_$split_buffers \
+      -net_name eco_clock_split_net_$split_buffers -location [list $x $y]
+    set new_net [[[lindex $group 0] findITerm CLK] getNet]
+    $new_net setSigType CLOCK
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend added [$iterm getInst]
+      }
+    }
+  }
+}
+global_connect
+foreach buffer $added {
+  $buffer setDoNotTouch 1
+}
+sta::delays_invalid
+puts "eco: $split_buffers buffers for clock sinks far from their leaf buffer"
+
 # Repair slew and capacitance
 # Hold buffers and resizing after the tree's repair left 26 scan enable pins at up to 0.37 ns of slew.
 repair_design -slew_margin 5 -cap_margin 5
