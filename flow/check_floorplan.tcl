@@ -306,9 +306,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach layer [[$net getWire] getLayers] {
-    if {[$layer getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
       incr high_wires
+      break
     }
   }
 }
@@ -320,7 +324,8 @@ set slvt 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
+  # Count logic cells only, without macros, taps, fill and decaps
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
     continue
   }
   incr cells
