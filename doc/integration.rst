@@ -27,7 +27,7 @@ View                         Content
 The timing models are written from constraints without a driving cell on the
 clock port, so that the top's own clock buffer is not counted twice. The
 block is not signed off yet, and no views have been handed over; the first
-pass to GDS and its misses are in ``runs/06-first-full-pass.rst``.
+sign-off run and its misses are in ``runs/07-first-signoff-run.rst``.
 
 Clocks and resets
 -----------------
@@ -69,6 +69,11 @@ the east edge, control and the clock pins on the north edge with ``clk`` and
 Signals use M1 to M7. VDD and VSS are block pins on M9 straps, 1.6 um wide at
 a 21.6 um pitch; connect the top's grid to them on M9 or from above.
 
+Inside the block the grid runs M1 and M2 rails, M5, M6 and M7 straps and the
+M8/M9 mesh, each layer joined to the next in its own straps.
+
 The block's static IR drop limit is 3% per rail, and it aims at half of that
-so that the top's own drop can be added. The measured drop is given here once
-the routed block has been analysed.
+so that the top's own drop can be added. With the supplies ideal at its M9
+pins and the sign-off workload at TT, the routed base database of run 07
+drops 8.29 mV on VDD (1.18% of 0.7 V) and 7.83 mV on VSS. The worst drop lies
+at the north edge between the two coefficient SRAMs.

@@ -550,7 +550,9 @@ script computes by counting every flip-flop at its scan twin's area. The
 plan's 6,300 um2 of cells would give a core of about 291 x 146 um. The first
 synthesis at W = 4 gives 9,844 um2 after scan, so the core is
 (9,844 + 14,045 + taps) / 0.48, about 50,200 um2, or 319.1 x 157.4 um, inside a die of
-323.5 x 161.7 um with a 2.16 um margin (``runs/03-first-placement.rst``). Two
+323.5 x 161.7 um with a 2.16 um margin (``runs/03-first-placement.rst``). The
+RTL at freeze gives 9,936 um2 after scan, a core of 319.7 x 157.7 um and a die
+of 324.0 x 162.0 um (``runs/07-first-signoff-run.rst``). Two
 macro heights (168 um) exceed the core height, so no two macros share an x
 span.
 
@@ -572,8 +574,11 @@ Pins: received, window and reference on the west edge, cleaned output on the
 east edge, control on the north edge with ``clk`` and ``rst_n`` at its centre,
 and the scan ports on the south edge east of the macro row.
 
-Power grid: M1 and M2 rails, M5 straps over each macro to its M4 pins, and an
-M8/M9 mesh fed at the block's M9 pins. Signals route on M1 to M7. Static IR
+Power grid: M1 and M2 rails, M5 straps over the logic and over each macro to
+its M4 pins, M6 and M7 straps, and an M8/M9 mesh fed at the block's M9 pins.
+Each layer meets the next one up in its own straps, because stacked vias from
+M5 to M8 leave M6 pads taller than the deck allows. Signals route on M1 to
+M7. Static IR
 drop stays within 3% per rail with 2.5 mW per macro; the block aims at half,
 so that the node top can add its own drop.
 

@@ -16,10 +16,13 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 04  reset check, first           098e460      synthesis      -        -         -      -         -         -
 06  first full pass, tree        9df4951      clock tree     -29.0    -76       +9.9   -         -         -
 06  first full pass, routed      9df4951      GDS            -17.6    -141      -7.5   0         118 deck  24,793 (core 50,407)
+07  first sign-off, tree         b20ddad      clock tree     -47.2    -294      +9.8   -         -         -
+07  first sign-off, routed base  b20ddad      GDS            -37.4    -269      -3.9   0         0 deck    24,744 (core 50,407)
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``03-first-placement.rst``, ``04-own-checks.rst``, ``05-before-routing.rst``,
-``06-first-full-pass.rst``. The DRC count of run 06 is the kit deck's, on
+``06-first-full-pass.rst``, ``07-first-signoff-run.rst``. The commit of a
+row is its RTL's; run 07 ran the flow of commit 199be6e. The DRC count of run 06 is the kit deck's, on
 113 of 561 windows, beyond the rules that stock blocks break; the router's
 own check found none.

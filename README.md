@@ -10,13 +10,14 @@ hardened flat in ASAP7 at 1.024 GHz with ten 256 x 128 SRAMs, and is handed to
 the node-chip top as GDS, abstract, Liberty, netlist, SPEF and SDC. The node
 chip carries six instances.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The placed database of run 03 B ([runs/03-first-placement.rst](runs/03-first-placement.rst)),
-commit 098e460: history SRAMs brown, working SRAMs dark blue and coefficient
-SRAMs green; flip-flops of the transform engine blue, of the canceller and
-updater green, of the tracker orange and of the control port purple; other
-cells grey.
+The routed database of run 07 ([runs/07-first-signoff-run.rst](runs/07-first-signoff-run.rst)),
+RTL b20ddad with the flow of commit 199be6e, before the ECO stage: history
+SRAMs brown, working SRAMs dark blue and coefficient SRAMs green; flip-flops
+of the transform engine blue, of the canceller and updater green, of the
+tracker orange and of the control port purple; other cells grey. The run
+record also has the congestion and IR drop maps.
 
 ## Targets and results
 
@@ -24,47 +25,62 @@ cells grey.
 |---|---|---|---|
 | Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all ten bench runs | bench, commit f606fa4 |
 | Three transforms of a window, from its descriptor | at most 19,296 cycles (10% inside 21,440) | 15,173 in the sustained run, 16,220 worst (after a 6,141-cycle burst) | bench, commit f606fa4 |
-| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | routed, sign-off: setup -17.6 ps in func (33 endpoints), +6.35 ns in shift; placed: -4.7 ps | [run 06](runs/06-first-full-pass.rst), RTL 9df4951; [run 03 B](runs/03-first-placement.rst) |
-| Hold, every corner | 0 ps | -7.5 ps at FF, 3 endpoints | run 06 |
-| Clock tree | skew and port registers per sign-off | latency 325 ps, skew 84 ps, port registers within 21 ps of the mean, clock slew 36 ps (passes) | run 06 |
-| Size | about 50,000 cells | 75,103 after synthesis, 82,201 placed (see below) | [run 01](runs/01-first-synthesis.rst), run 03 B |
-| Outline | 2:1 at 48% utilization | die 323.5 x 161.7 um, 47.9% at the floorplan, 49.5% routed | runs 03 B and 06 |
-| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations, nothing above M7; LVS passes; the kit deck finds 118 markers at the grid's M5-M8 via stacks | run 06 |
-| SLVT share | at most 25% of cells | 5.0% placed, 5.5% after the tree | runs 03 B and 06 |
-| I/O budgets | 440, 535, 390 and 980 ps | in `constraints/func.sdc`; `signoff --early` passes; full timing not run | CI |
-| Static IR drop | at most 3% per rail | not measured yet | |
+| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | routed, sign-off: setup -37.4 ps in func (14 endpoints), +6.29 ns in shift; the ECO's useful skew gives +10.8 ps on the routed parasitics, before it routes again | [run 07](runs/07-first-signoff-run.rst), RTL b20ddad |
+| Hold, every corner | 0 ps | -3.9 ps at FF, 6 endpoints behind the scan inputs | run 07 |
+| Clock tree | skew and port registers per sign-off | latency 330 ps at SS, skew 103 ps, port registers within 25 ps; clock slew 133 ps at TT on 18 control registers (limit 60 ps) | run 07 |
+| Size | about 50,000 cells | 75,640 after synthesis, 81,938 routed (see below) | run 07 |
+| Outline | 2:1 at 48% utilization | post-scan cell area 9,936 um2; core 319.7 x 157.7 um, die 324.0 x 162.0 um; 47.9% at the floorplan, 49.5% routed | run 07 |
+| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations, nothing above M7; LVS passes; the kit deck finds no judged marker on 113 of 561 windows | run 07 |
+| SLVT share | at most 25% of cells | 7.0% of the routed logic cells | run 07 |
+| I/O budgets | 440, 535, 390 and 980 ps | in `constraints/func.sdc`; the sdc, constrained and exceptions checks pass | run 07 |
+| Static IR drop | at most 3% per rail, aim 1.5% | 1.18% on VDD (8.29 mV of 0.7 V), 1.12% on VSS; power 71.3 mW at TT | run 07 |
 | Bit-exact against the model | every output | every cleaned subcarrier and coefficient read back, ten runs, W = 4 and 8 | bench |
 | Cancellation with the edge correction | | -22.6 dB at G = 64 against -14.6 dB without | `model/test_channels.py` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% (default draw), 100% on seed 2 | [run 02](runs/02-mutants.rst) |
-| Line and branch coverage | 90% each | 98.9% and 97.3% | `signoff --only coverage`, commit b20ddad |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% (default draw), 100% on seed 2 | [run 02](runs/02-mutants.rst), run 07 |
+| Line and branch coverage | 90% each | 98.9% and 97.3% (96.6% of branches by the design's own bench) | run 07 |
 
 ## Status
 
+RTL freeze: the RTL is frozen at commit b20ddad. A later RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
+CI runs the coverage check from the freeze on.
+
 Closed: the specification, interface and review documents; the bit-exact
 model with its bank check, channel and convergence tests; the RTL of every
-unit at ENGINE_WIDTH 4 and 8; the self-checking bench, which passes every run
-under `signoff run --only lock,design,bench`; mutants and coverage above their
-bars; the constraints of both modes; the flow through detailed placement,
-with placed timing at SS within 5 ps of the period; the scan shift and
-four-state reset checks; and a first pass to GDS.
+unit at ENGINE_WIDTH 4 and 8; the self-checking bench, which passes every run;
+mutants and coverage above their bars; the constraints of both modes; the
+scan shift and four-state reset checks, each seen to fail on a damaged
+input; the flow from RTL to GDS with the
+project's hooks; and a first run of every sign-off check on the routed block
+([run 07](runs/07-first-signoff-run.rst)). In that run the grid, parasitics,
+power, IR drop, netlist equivalence, crossings, LVS, routing and timing
+constraint checks pass.
 
 Open:
 
-* The block is not signed off. The first full pass
-  ([run 06](runs/06-first-full-pass.rst)) misses setup by 17.6 ps and hold by
-  7.5 ps, and a name clash in the tree hook stopped the parasitics, power,
-  IR drop and netlist checks; each miss stands in `signoff/pending`. The
-  ECO stage, the hand-off views and `make signoff` from a clean checkout
-  have not run yet, and the first pass predates the RTL's reference input
-  register (commit b20ddad). RTL freeze is not declared.
-* The size is over the plan. Neither width comes near the planned 50,000
-  cells: W = 4 gives 75,103 after synthesis and W = 8 107,119 (with array
-  multipliers). The corrected planned size is about 75,000 cells at W = 4,
+* The block is not signed off. On the routed base database of run 07, setup
+  misses by 37.4 ps at SS (14 multiplier products of the coefficient
+  updater), hold by 3.9 ps at FF behind the scan inputs, clock slew reaches
+  133 ps at TT on 18 control registers, the scan enable slews up to 0.39 ns
+  at FF,
+  and the port buffers of the tree stage leave each scan input's name on two
+  drivers in the netlist. The ECO stage now addresses each of these (useful
+  skew, far clock sinks, slew repair, port net names, hold), but its routed
+  result and a sign-off run on it are not in this record. The scan shift
+  check fails on the base database for the same port net names, and
+  `runs/signoff.csv` has no row yet. Each miss stands in `signoff/pending`
+  with its figure.
+* `make signoff` from a clean checkout has run through the final stage of
+  the base database, and not yet through the ECO stage, the views and the
+  sign-off command.
+* The size is over the plan. W = 4 gives 75,640 cells after synthesis and
+  W = 8 107,119. The corrected planned size is about 75,000 cells at W = 4,
   the delivered width. The locked limits give `cells = 100000`, which
   misstates the requirements' 50,000; it stands as an open item in
   `signoff/pending`.
-* Survivors 7, 17, 97 and 100 of the default mutant draw change nothing at
-  the ports; the arguments are in [run 02](runs/02-mutants.rst).
+* Survivors 7, 18, 98 and 101 of the default mutant draw (7, 17, 97 and 100
+  in run 02, the same lines of code) change nothing at the ports; the
+  arguments are in [run 02](runs/02-mutants.rst).
 * A cancelled burst that stops short of 2,048 subcarriers with no tag change
   holds coefficient access from the control port until the next subcarrier,
   another tag or a core reset; the interface document states this.
@@ -78,11 +94,13 @@ NumPy, and the ASAP7 kit of the flow's platform. `.ci/run` installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, sign-off of lock, design, bench and mutants, and the flow through global placement with `signoff --early` and the floorplan check |
+| `make ci` | the test command: model tests, unit benches, sign-off of lock, design, bench, mutants and coverage, and the flow through global placement with `signoff --early` and the floorplan check |
 | `make model-test` | bit-exact model, bank check, channel and convergence tests |
 | `make unit` | the unit benches of the engine, canceller, tracker and control port |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth floorplan place place-done` | the flow stages, each rerun only when the content of its inputs changes |
+| `make synth floorplan place place-done cts grt route final eco views` | the flow stages, each rerun only when the content of its inputs changes |
+| `make signoff` | every stage to GDS, the views, the sign-off command and the project's own checks; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make pictures` | the routed layout, congestion and IR drop pictures of the last run |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases/` |
 
 Build results go to `build/`, which is not part of the repository.
