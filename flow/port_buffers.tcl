@@ -23,6 +23,8 @@ proc bare_ports {} {
 }
 
 # Put a buffer between each named port and its net, inside the core beside the port
+# The port keeps its net, so that the netlist gives the port's name to the wire at the port, and the logic
+# moves to a new net behind the buffer.
 proc add_port_buffers {names} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -32,16 +34,18 @@ proc add_port_buffers {names} {
     set bterm [$block findBTerm $name]
     set stem [string map {[ _ ] {}} $name]
     set net [$bterm getNet]
-    set outer [odb::dbNet_create $block ${stem}_port]
-    $bterm disconnect
-    $bterm connect $outer
+    set inner [odb::dbNet_create $block ${stem}_inner]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     set buffer [odb::dbInst_create $block $master ${stem}_port_buffer]
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $outer
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $outer
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $micron)}]
