@@ -181,8 +181,9 @@ Causes and fixes
 * Scan enable slew. The ECO repairs slew and capacitance ahead of timing
   repair.
 * Port net names. The ECO gives each port's net the port's name and renames
-  the net behind the buffer. The tree stage's hook still names them the old
-  way; it changes with the next run from the tree.
+  the net behind the buffer. The tree stage's hook now keeps each port on
+  its own net (a later commit than this run's flow), so the next run from the
+  tree has no names to correct.
 * Hold. The ECO repairs hold with a 10 ps margin after these changes.
 
 Not run or not checked
