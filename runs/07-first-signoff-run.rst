@@ -33,7 +33,8 @@ Sign-off, routed base        -37.4        -269         -3.9          14 and 6
 
 Synthesis gave 75,640 cells. After scan the cell area is 9,936 um2, so the
 floorplan script set a core of 319.7 x 157.7 um in a die of 324.0 x 162.0 um
-(48.1% with the macros and taps, as sign-off counts it). The routed block
+(48.1% with the macros and taps by the script's own count, 47.9% by the
+floorplan check). The routed block
 holds 81,938 cells without fill, 49.5% of the core with the macros and
 taps; 7.0% of its logic cells are SLVT.
 
@@ -45,8 +46,8 @@ detailed router left 16,595 violations after its first pass, 1,565, 779 and
 the peak.
 
 Global routing used 16.6% of the resources on M2 to M7 (M2 30.9%, M3 31.5%,
-M4 19.8%, M5 10.1%, M6 9.0%, M7 0.7%) with no overflow. The detailed router
-laid 601,547 um of wire, most of it on M3 (230,598 um).
+M4 19.8%, M5 10.1%, M6 9.0%, M7 0.7%) with no overflow. Sign-off measures
+601,346 um of signal wire, most of it on M3 (230,476 um), and 798,897 vias.
 
 .. image:: congestion.png
 
