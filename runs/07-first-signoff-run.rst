@@ -125,7 +125,7 @@ size            pass     75,640 cells after synthesis
 placement       pass     81,938 cells, 10,699 um2, 49.5% utilization
 macros          pass
 grid            pass     every supply pin connected (3,952 were not in run 06)
-routing         pass     601,547 um of wire, nothing above M7
+routing         pass     601,346 um of wire, nothing above M7
 antenna         N/A      the kit has no antenna rules
 lvs             pass     metal and vias traced to every pin; SRAMs as black boxes
 drc             pass     no judged marker on 113 of 561 windows; 31,026 markers in
