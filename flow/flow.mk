@@ -3,7 +3,8 @@
 FLOW_ROOT ?= $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
-FLOW_CORES ?= 8
+# Thread count of every stage, pinned so that a run repeats exactly
+FLOW_CORES ?= 12
 FLOW_SIGNOFF ?= signoff/echo_canceller.toml
 
 # Take the design's own file list, else every file in rtl/.
