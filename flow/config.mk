@@ -72,6 +72,9 @@ export HOLD_SLACK_MARGIN = 10
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route_repair.tcl
+# Setup margin of the useful skew and sizing that follow the flow's repair at global route, in ps.
+# Run 07's routed setup was 23 ps better than its global route figure.
+export GRT_SETUP_MARGIN = 0
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64

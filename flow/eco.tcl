@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(FLOW_ROOT) flow clock_report.tcl]
 source [file join $::env(FLOW_ROOT) flow slvt_cap.tcl]
 source [file join $::env(FLOW_ROOT) flow port_buffers.tcl]
+source [file join $::env(FLOW_ROOT) flow clock_repairs.tcl]
 
 # Read the routed database with both corners
 set routed $::env(ECO_SOURCE)/6_final.odb
@@ -134,145 +135,13 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
 # Give registers that miss setup a later clock where the paths that they launch have the time
-# The misses left after the tree are multiplier products whose paths on to the accumulators have over 200 ps
-# to spare. Each round puts one buffer on the clock pins of such registers, shared by those on one clock net.
-# Port and crossing registers keep the mean arrival that the port budgets and the crossings count from.
 # The new clock nets carry no parasitics until the block is extracted again after routing.
-proc pin_slack {name min_max} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    return 1e9
-  }
-  set slack [get_property $pin slack_$min_max]
-  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
-}
-set fixed {}
-foreach name [concat [port_registers] {*}[crossing_registers core_clk ctl_clk] {*}[crossing_registers ctl_clk core_clk]] {
-  dict set fixed $name 1
-}
-set skew_cell BUFx4_ASAP7_75t_L
-set skew_room 45.0
-set skew_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-  # Take the names first, since a later timing query frees the path ends.
-  set names {}
-  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 \
-      -endpoint_path_count 1] {
-    lappend names [get_full_name [[get_property $end endpoint] instance]]
-  }
-  set groups {}
-  foreach name [lsort -unique $names] {
-    set inst [get_cells $name]
-    if {![string match SDF* [get_property $inst ref_name]] || [dict exists $fixed $name/CLK]} {
-      continue
-    }
-    if {[pin_slack $name/QN max] > $skew_room} {
-      set clock_net [[[sta::sta_to_db_inst $inst] findITerm CLK] getNet]
-      dict lappend groups [$clock_net getName] [get_pins $name/CLK]
-    }
-  }
-  if {[dict size $groups] == 0} {
-    break
-  }
-  set added {}
-  dict for {net pins} $groups {
-    incr skew_buffers
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
-      set x [expr {$x + $pin_x / [$block getDbUnitsPerMicron] / [llength $pins]}]
-      set y [expr {$y + $pin_y / [$block getDbUnitsPerMicron] / [llength $pins]}]
-    }
-    insert_buffer -load_pins $pins -buffer_cell $skew_cell -buffer_name eco_skew_$skew_buffers \
-      -net_name eco_skew_clock_$skew_buffers -location [list $x $y]
-    set first [lindex $pins 0]
-    foreach iterm [[[[sta::sta_to_db_inst [$first instance]] findITerm CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend added [$iterm getInst]
-      }
-    }
-  }
-  global_connect
-  foreach buffer $added {
-    $buffer setDoNotTouch 1
-  }
-
-  # Time the whole block again, because arrivals kept from before the new buffers read 1.5 ns of false misses.
-  sta::delays_invalid
-  puts [format "eco: skew round %d delayed %d register groups, setup worst %.1f ps, total %.0f ps" $round \
-    [dict size $groups] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-}
+set skew_buffers [delay_late_registers eco_skew $setup_margin {}]
 puts [format "eco: %d useful skew buffers, setup worst %.1f ps, total %.0f ps" $skew_buffers \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 
 # Split clock leaf nets that reach far
-# The control port's gated tree clocks registers that placement pulled up to 150 um from their leaf buffer,
-# which gave 133 ps of clock slew at TT against sign-off's 60 ps. Sinks more than 40 um from their driver
-# get a buffer of their own, shared with the far sinks within 30 um of them.
-set micron [$block getDbUnitsPerMicron]
-set split_buffers 0
-set added {}
-foreach net [$block getNets] {
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
-      lappend sinks $inst
-    }
-  }
-  if {$driver eq "" || [llength $sinks] == 0} {
-    continue
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  set far {}
-  foreach sink $sinks {
-    lassign [$sink getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $micron} {
-      lappend far $sink
-    }
-  }
-  while {[llength $far] > 0} {
-    lassign [[lindex $far 0] getLocation] seed_x seed_y
-    set group {}
-    set rest {}
-    foreach sink $far {
-      lassign [$sink getLocation] x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30 * $micron} {
-        lappend group $sink
-      } else {
-        lappend rest $sink
-      }
-    }
-    set far $rest
-    set x 0.0
-    set y 0.0
-    foreach sink $group {
-      lassign [$sink getLocation] sink_x sink_y
-      set x [expr {$x + $sink_x / double($micron) / [llength $group]}]
-      set y [expr {$y + $sink_y / double($micron) / [llength $group]}]
-    }
-    incr split_buffers
-    set pins [lmap sink $group {get_pins [string map {\\ {}} [$sink getName]]/CLK}]
-    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name eco_clock_split_$split_buffers \
-      -net_name eco_clock_split_net_$split_buffers -location [list $x $y]
-    set new_net [[[lindex $group 0] findITerm CLK] getNet]
-    $new_net setSigType CLOCK
-    foreach iterm [$new_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend added [$iterm getInst]
-      }
-    }
-  }
-}
-global_connect
-foreach buffer $added {
-  $buffer setDoNotTouch 1
-}
-sta::delays_invalid
+set split_buffers [split_far_clock_sinks eco_clock_split]
 puts "eco: $split_buffers buffers for clock sinks far from their leaf buffer"
 
 # Repair slew and capacitance

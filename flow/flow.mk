@@ -98,7 +98,7 @@ ci-flow: place
 # Clock tree to GDS
 FLOW_CTS_INPUTS = flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl \
 	flow/useful_skew.tcl flow/slvt_cap.tcl flow/port_buffers.tcl flow/supply_check.tcl flow/layer_rc.tcl
-FLOW_GRT_INPUTS = flow/global_route.tcl flow/global_route_repair.tcl flow/clock_report.tcl flow/slvt_cap.tcl flow/supply_check.tcl
+FLOW_GRT_INPUTS = flow/global_route.tcl flow/global_route_repair.tcl flow/clock_repairs.tcl flow/clock_report.tcl flow/slvt_cap.tcl flow/supply_check.tcl
 FLOW_ROUTE_INPUTS = flow/supply_check.tcl flow/layer_rc.tcl
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl flow/final_timing.tcl flow/clock_report.tcl
 
@@ -121,7 +121,7 @@ final: route
 # which sign-off reads. With nothing to repair, the variant holds the routed database unchanged.
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/eco
 FLOW_ECO_INPUTS = flow/eco.tcl flow/timing_report.tcl flow/global_route.tcl flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc constraints/shift.sdc \
-	flow/clock_report.tcl flow/slvt_cap.tcl flow/layer_rc.tcl flow/final_timing.tcl flow/port_buffers.tcl flow/supply_check.tcl
+	flow/clock_report.tcl flow/clock_repairs.tcl flow/slvt_cap.tcl flow/layer_rc.tcl flow/final_timing.tcl flow/port_buffers.tcl flow/supply_check.tcl
 FLOW_ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco
 FLOW_ECO = $(FLOW_ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	$(FLOW_ECO_ORFS) do-6_report do-gds && \

@@ -3,9 +3,54 @@
 source [file join $::env(FLOW_ROOT) flow clock_report.tcl]
 source [file join $::env(FLOW_ROOT) flow slvt_cap.tcl]
 
-# Bring the SLVT share within the cap after the flow's repair
+source [file join $::env(FLOW_ROOT) flow clock_repairs.tcl]
+
+# Clock and timing repairs on the global route's parasitics, ahead of detailed routing
+# Run 07's routed block missed setup by 37.4 ps at SS on multiplier products, clock slew by 73 ps at TT on
+# control registers far from their leaf buffer, scan enable slew by 0.07 ns and hold by 3.9 ps at FF. The
+# ECO repaired them on the routed block, but then had to route the whole block again. Each new buffer is
+# routed globally at once, so that the next round is timed with its wires.
+proc reroute_changed {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+set setup_margin $::env(GRT_SETUP_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 estimate_parasitics -global_routing
+puts [format "timing: global route before the clock repairs, setup worst %.1f ps, total %.0f ps, hold worst %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+# The placer is run once ahead of the new buffers, whose legal places insert_buffer asks it for: without
+# that, insert_buffer stopped with a floating point exception in a session that had not placed.
+global_route -start_incremental
+detailed_placement
+set skew_buffers [delay_late_registers grt_skew $setup_margin reroute_changed]
+set split_buffers [split_far_clock_sinks grt_clock_split]
+reroute_changed
+puts "timing: $skew_buffers useful skew buffers, $split_buffers buffers for far clock sinks"
+
+# Slew and capacitance, setup with LVT sizing, then hold with LVT buffers
+# At a margin of 5%, repair found 2 slew misses on run 07's routed parasitics where sign-off found 26 scan
+# enable pins at up to 0.37 ns against 0.32 ns; a margin of 20% aims under 0.26 ns.
+repair_design -slew_margin 20 -cap_margin 5
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_gate_cloning -sequence sizeup
+}
+if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
+  set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $slvt_cells
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Bring the SLVT share within the cap after the repairs, legalize and route the changed nets
 cap_slvt $::env(SLVT_SHARE_LIMIT)
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # Connect and check the supply pins of the cells that repair added
 set ::supply_check_cells 1
