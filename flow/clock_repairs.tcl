@@ -85,8 +85,12 @@ proc delay_late_registers {prefix setup_margin update} {
 # Split clock leaf nets that reach far
 # The control port's gated tree clocks registers that placement pulled up to 150 um from their leaf buffer,
 # which gave 133 ps of clock slew at TT against sign-off's 60 ps. Sinks more than 40 um from their driver
-# get a buffer of their own, shared with the far sinks within 30 um of them. The buffers are held against
-# repair like the rest of the tree. Returns the number of buffers added.
+# get a buffer of their own, shared with the far sinks within 30 um of them, three quarters of the way from
+# the driver to their centroid. On run 07's global route, all six such groups were port registers of
+# ctl_clk, and the worst slew at their clock pins at SS was 146 ps. A BUFx4 at the centroid took it to 59 ps
+# but made them 95 ps later than the clock's mean (sign-off allows 5% of the period, 98 ps); a BUFx6f three
+# quarters of the way gave 51 ps of slew and 62 ps from the mean, a BUFx12f there 55 and 66, a BUFx12f half
+# way 77 and 54. The buffers are held against repair like the rest of the tree. Returns their number.
 proc split_far_clock_sinks {prefix} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -134,9 +138,11 @@ proc split_far_clock_sinks {prefix} {
         set x [expr {$x + $sink_x / double($micron) / [llength $group]}]
         set y [expr {$y + $sink_y / double($micron) / [llength $group]}]
       }
+      set x [expr {$driver_x / double($micron) + 0.75 * ($x - $driver_x / double($micron))}]
+      set y [expr {$driver_y / double($micron) + 0.75 * ($y - $driver_y / double($micron))}]
       incr count
       set pins [lmap sink $group {get_pins [string map {\\ {}} [$sink getName]]/CLK}]
-      insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${prefix}_$count \
+      insert_buffer -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name ${prefix}_$count \
         -net_name ${prefix}_net_$count -location [list $x $y]
       set new_net [[[lindex $group 0] findITerm CLK] getNet]
       $new_net setSigType CLOCK
