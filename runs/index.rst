@@ -18,11 +18,15 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 06  first full pass, routed      9df4951      GDS            -17.6    -141      -7.5   0         118 deck  24,793 (core 50,407)
 07  first sign-off, tree         b20ddad      clock tree     -47.2    -294      +9.8   -         -         -
 07  first sign-off, routed base  b20ddad      GDS            -37.4    -269      -3.9   0         0 deck    24,744 (core 50,407)
+08  sign-off, tree              b20ddad      clock tree     -47.2    -294      +9.8   -         -         -
+08  sign-off, global route      b20ddad      global route   -0.5     -1        +9.5   0         -         -
+08  sign-off, ECO database      b20ddad      GDS            -5.1     -5        +1.6   0         0 deck    10,737 cells only
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``03-first-placement.rst``, ``04-own-checks.rst``, ``05-before-routing.rst``,
-``06-first-full-pass.rst``, ``07-first-signoff-run.rst``. The commit of a
-row is its RTL's; run 07 ran the flow of commit 199be6e. The DRC count of run 06 is the kit deck's, on
+``06-first-full-pass.rst``, ``07-first-signoff-run.rst``,
+``08-signoff-after-eco.rst``. The commit of a row is its RTL's; run 07 ran
+the flow of commit 199be6e, run 08 that of commit 9a79c2a. The DRC count of run 06 is the kit deck's, on
 113 of 561 windows, beyond the rules that stock blocks break; the router's
 own check found none.
