@@ -26,8 +26,9 @@ View                         Content
 
 The timing models are written from constraints without a driving cell on the
 clock port, so that the top's own clock buffer is not counted twice. The
-block is not signed off yet, and no views have been handed over; the first
-sign-off run and its misses are in ``runs/07-first-signoff-run.rst``.
+block is not signed off yet, and no views have been handed over; the latest
+sign-off run, on the ECO database, and its misses are in
+``runs/08-signoff-after-eco.rst``.
 
 Clocks and resets
 -----------------
@@ -74,6 +75,6 @@ M8/M9 mesh, each layer joined to the next in its own straps.
 
 The block's static IR drop limit is 3% per rail, and it aims at half of that
 so that the top's own drop can be added. With the supplies ideal at its M9
-pins and the sign-off workload at TT, the routed base database of run 07
-drops 8.29 mV on VDD (1.18% of 0.7 V) and 7.83 mV on VSS. The worst drop lies
+pins and the sign-off workload at TT, the ECO database of run 08 drops
+8.26 mV on VDD (1.18% of 0.7 V) and 7.80 mV on VSS. The worst drop lies
 at the north edge between the two coefficient SRAMs.

@@ -12,12 +12,12 @@ chip carries six instances.
 
 ![Routed layout](runs/routed.png)
 
-The routed database of run 07 ([runs/07-first-signoff-run.rst](runs/07-first-signoff-run.rst)),
-RTL b20ddad with the flow of commit 199be6e, before the ECO stage: history
-SRAMs brown, working SRAMs dark blue and coefficient SRAMs green; flip-flops
-of the transform engine blue, of the canceller and updater green, of the
-tracker orange and of the control port purple; other cells grey. The run
-record also has the congestion and IR drop maps.
+The routed ECO database of run 08 ([runs/08-signoff-after-eco.rst](runs/08-signoff-after-eco.rst)),
+RTL b20ddad with the flow of commit 9a79c2a: history SRAMs brown, working
+SRAMs dark blue and coefficient SRAMs green; flip-flops of the transform
+engine blue, of the canceller and updater green, of the tracker orange and of
+the control port purple; other cells grey. The run record also has the
+congestion and IR drop maps.
 
 ## Targets and results
 
@@ -25,19 +25,19 @@ record also has the congestion and IR drop maps.
 |---|---|---|---|
 | Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all ten bench runs | bench, commit f606fa4 |
 | Three transforms of a window, from its descriptor | at most 19,296 cycles (10% inside 21,440) | 15,173 in the sustained run, 16,220 worst (after a 6,141-cycle burst) | bench, commit f606fa4 |
-| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | routed, sign-off: setup -37.4 ps in func (14 endpoints), +6.29 ns in shift; the ECO's useful skew gives +10.8 ps on the routed parasitics, before it routes again | [run 07](runs/07-first-signoff-run.rst), RTL b20ddad |
-| Hold, every corner | 0 ps | -3.9 ps at FF, 6 endpoints behind the scan inputs | run 07 |
-| Clock tree | skew and port registers per sign-off | latency 330 ps at SS, skew 103 ps, port registers within 25 ps; clock slew 133 ps at TT on 18 control registers (limit 60 ps) | run 07 |
-| Size | about 50,000 cells | 75,640 after synthesis, 81,938 routed (see below) | run 07 |
-| Outline | 2:1 at 48% utilization | post-scan cell area 9,936 um2; core 319.7 x 157.7 um, die 324.0 x 162.0 um; 47.9% at the floorplan, 49.5% routed | run 07 |
-| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations, nothing above M7; LVS passes; the kit deck finds no judged marker on 113 of 561 windows | run 07 |
-| SLVT share | at most 25% of cells | 7.0% of the routed logic cells | run 07 |
-| I/O budgets | 440, 535, 390 and 980 ps | in `constraints/func.sdc`; the sdc, constrained and exceptions checks pass | run 07 |
-| Static IR drop | at most 3% per rail, aim 1.5% | 1.18% on VDD (8.29 mV of 0.7 V), 1.12% on VSS; power 71.3 mW at TT | run 07 |
+| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | ECO database, sign-off: setup -5.1 ps in func (1 endpoint, `rst_n` to an SRAM address), +6.51 ns in shift | [run 08](runs/08-signoff-after-eco.rst), RTL b20ddad, flow 9a79c2a |
+| Hold, every corner | 0 ps | met: +1.6 ps at FF, +6.2 ps at SS, both modes | run 08 |
+| Clock tree | skew and port registers per sign-off | clocks check passes; core_clk mean 351 ps at SS, skew 121 ps, port registers within 24 ps; ctl_clk port registers within 39 ps | run 08 |
+| Size | about 50,000 cells | 75,640 after synthesis, 82,353 logic cells in the ECO database (see below) | run 08 |
+| Outline | 2:1 at 48% utilization | post-scan cell area 9,936 um2 (run 07); core 319.7 x 157.7 um, die 324.0 x 162.0 um; 47.9% at the floorplan, 49.5% routed | run 08 |
+| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations, 601,629 um of wire, nothing above M7; LVS passes; the kit deck finds no judged marker on 113 of 561 windows | run 08 |
+| SLVT share | at most 25% of cells | 7.0% of the logic cells | run 08 |
+| I/O budgets | 440, 535, 390 and 980 ps | in `constraints/func.sdc`; the sdc, constrained and exceptions checks pass | run 08 |
+| Static IR drop | at most 3% per rail, aim 1.5% | 1.18% on VDD (8.26 mV of 0.7 V), 1.11% on VSS; power 71.4 mW at TT | run 08 |
 | Bit-exact against the model | every output | every cleaned subcarrier and coefficient read back, ten runs, W = 4 and 8 | bench |
 | Cancellation with the edge correction | | -22.6 dB at G = 64 against -14.6 dB without | `model/test_channels.py` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% (default draw), 100% on seed 2 | [run 02](runs/02-mutants.rst), run 07 |
-| Line and branch coverage | 90% each | 98.9% and 97.3% (96.6% of branches by the design's own bench) | run 07 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% (default draw), 100% on seed 2 | [run 02](runs/02-mutants.rst), run 08 |
+| Line and branch coverage | 90% each | 98.9% and 97.3% (96.6% of branches by the design's own bench) | run 08 |
 
 ## Status
 
@@ -50,29 +50,29 @@ model with its bank check, channel and convergence tests; the RTL of every
 unit at ENGINE_WIDTH 4 and 8; the self-checking bench, which passes every run;
 mutants and coverage above their bars; the constraints of both modes; the
 scan shift and four-state reset checks, each seen to fail on a damaged
-input; the flow from RTL to GDS with the
-project's hooks; and a first run of every sign-off check on the routed block
-([run 07](runs/07-first-signoff-run.rst)). In that run the grid, parasitics,
-power, IR drop, netlist equivalence, crossings, LVS, routing and timing
-constraint checks pass.
+input; the flow from RTL to GDS with the project's hooks, the ECO stage and
+the hand-off views; and `make signoff` from an empty build folder to its end
+([run 08](runs/08-signoff-after-eco.rst)). In that run every check of the
+sign-off command passes but slack and electrical (and three that failed only
+because their pending rows no longer failed, since removed), hold is met at
+every corner in both modes, and the floorplan, scan shift and reset checks
+pass.
 
 Open:
 
-* The block is not signed off. On the routed base database of run 07, setup
-  misses by 37.4 ps at SS (14 multiplier products of the coefficient
-  updater), hold by 3.9 ps at FF behind the scan inputs, clock slew reaches
-  133 ps at TT on 18 control registers, the scan enable slews up to 0.39 ns
-  at FF,
-  and the port buffers of the tree stage leave each scan input's name on two
-  drivers in the netlist. The ECO stage now addresses each of these (useful
-  skew, far clock sinks, slew repair, port net names, hold), but its routed
-  result and a sign-off run on it are not in this record. The scan shift
-  check fails on the base database for the same port net names, and
-  `runs/signoff.csv` has no row yet. Each miss stands in `signoff/pending`
-  with its figure.
-* `make signoff` from a clean checkout has run through the final stage of
-  the base database, and not yet through the ECO stage, the views and the
-  sign-off command.
+* The block is not signed off: `signoff run` ended SIGNOFF FAIL in run 08.
+  Setup misses by 5.1 ps at SS in func on one endpoint (`rst_n` through
+  three hold buffers into the address of coefficient SRAM 0), and the scan
+  enable slews up to 0.351 ns at FF on 15 pins (limit 0.32 ns). The ECO
+  stage's slew repair ran without wire parasitics (OpenROAD's EST-0027) and
+  found nothing, and its hold repair ran the same way; the run record gives
+  the fix. Each miss stands in
+  `signoff/pending` with its figure. The command was not run again after the
+  structure, clocks and record rows were removed.
+* The detailed route reads timing 38 ps worse than global route in run 08
+  (23 ps better in run 07), so the clock repairs that close timing at global
+  route leave the miss to the ECO, which then routes the whole block again
+  (100 minutes).
 * The size is over the plan. W = 4 gives 75,640 cells after synthesis and
   W = 8 107,119. The corrected planned size is about 75,000 cells at W = 4,
   the delivered width. The locked limits give `cells = 100000`, which
@@ -98,7 +98,7 @@ NumPy, and the ASAP7 kit of the flow's platform. `.ci/run` installs the rest.
 | `make model-test` | bit-exact model, bank check, channel and convergence tests |
 | `make unit` | the unit benches of the engine, canceller, tracker and control port |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth floorplan place place-done cts grt route final eco views` | the flow stages, each rerun only when the content of its inputs changes |
+| `make synth floorplan place place-done cts grt route final eco views` | the flow stages, each rerun only when the content of its inputs changes; every stage runs on 12 threads (`FLOW_CORES`), so that a run repeats exactly |
 | `make signoff` | every stage to GDS, the views, the sign-off command and the project's own checks; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make pictures` | the routed layout, congestion and IR drop pictures of the last run |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases/` |
