@@ -210,8 +210,11 @@ record          fail     only because its pending row no longer fails: this
 =============== ======== ==========================================================
 
 The command asked for the removal of the structure, clocks and record rows,
-and they are removed from ``signoff/pending`` after this run; the command
-was not run again on that file. The slack and electrical rows now give this
+and they are removed from ``signoff/pending`` after this run. On that file,
+``signoff run --only structure,clocks,record`` on the same database passed
+structure (7 of 7) and clocks (16 of 16); record gave an error, since a run
+of only those checks yields no figure for it, so record is judged again only
+by the next full run. The slack and electrical rows now give this
 run's figures.
 
 The project's own checks, run by ``make signoff`` on the ECO database: the
@@ -253,8 +256,8 @@ Causes and next fixes
 Not run or not checked
 ----------------------
 
-``signoff run`` was not run again after the three pending rows were
-removed. The congestion map shows the global router's figures, not the
+The full ``signoff run`` was not run again after the three pending rows
+were removed; only structure and clocks were, as above. The congestion map shows the global router's figures, not the
 detailed router's. The hand-off views were written (abstract and one
 Liberty per corner, each corner in a session of its own) and were not read
 back by a top-level run.

@@ -67,8 +67,9 @@ Open:
   stage's slew repair ran without wire parasitics (OpenROAD's EST-0027) and
   found nothing, and its hold repair ran the same way; the run record gives
   the fix. Each miss stands in
-  `signoff/pending` with its figure. The command was not run again after the
-  structure, clocks and record rows were removed.
+  `signoff/pending` with its figure. After the structure, clocks and record rows
+  were removed, only structure and clocks were run again, and passed; record
+  is judged by the next full run.
 * The detailed route reads timing 38 ps worse than global route in run 08
   (23 ps better in run 07), so the clock repairs that close timing at global
   route leave the miss to the ECO, which then routes the whole block again
