@@ -183,11 +183,15 @@ until its next subcarrier, another tag or a core reset ends it. A
 coefficient access in the same cycle as the start of a prefetch is served
 first, and the prefetch then reads the new value. Coefficient reads and writes
 answer SLVERR while the core is in reset, including one already accepted when
-the reset starts, and then change nothing. A new access gets SLVERR only while
-``rst_n`` is sampled low, so an access at the first control edge at which
-``rst_n`` is sampled high again answers OKAY. A waiting access sees every core
-reset, even one of a single core cycle. A write that the core makes in the
-same control cycle as a core reset answers OKAY.
+the reset starts, and then change nothing. The exception is a write whose row
+write is due at the first core edge at which ``rst_n`` is sampled low. The core
+decides its SRAM cycles from the registered reset, so that write is made at
+that edge and answers OKAY, and the response may come after the reset has
+started. A new access gets SLVERR only while ``rst_n`` is sampled low, so an
+access at the first control edge at which ``rst_n`` is sampled high again
+answers OKAY. A waiting access sees every core reset, even one of a single core
+cycle. A write that the core makes in the same control cycle as a core reset
+answers OKAY.
 
 Handshakes. Every ready and response output comes from a register, so an
 access takes at least two control cycles. The ready and response outputs fall

@@ -38,6 +38,7 @@ module canceller (
   input  logic [10:0]       coef_index,
   input  logic [31:0]       coef_wdata,
   output logic              coef_ack,
+  output logic              coef_writing,
   output logic [31:0]       coef_rdata,
 
   output logic [1:0]        coef_mem_ce,
@@ -605,9 +606,12 @@ module canceller (
   assign access_take = (access_state == ACCESS_IDLE) & coef_req & ~wait_release & ~busy & rst_n_q;
   assign access_macro = access_index[2];
   assign access_read_now = access_state == ACCESS_READ;
-  // A write is made only if the core reset has not started by its edge, so
-  // that every write that is made is acknowledged.
-  assign access_write_now = (access_state == ACCESS_WRITE) & rst_n_q & port_rst_n;
+  // A write in its SRAM cycle is made whenever the registered reset is high,
+  // also at the first edge of a core reset, so that no SRAM input depends on
+  // the reset port through logic. The control port waits for its acknowledge,
+  // which the core reset leaves up until the request falls.
+  assign access_write_now = (access_state == ACCESS_WRITE) & rst_n_q;
+  assign coef_writing = access_state == ACCESS_WRITE;
 
   // Abandon an access at a core reset, and wait for its request to fall so
   // that the abandoned request is not served after the reset. The wait is a
@@ -623,8 +627,12 @@ module canceller (
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n_q) begin
-      access_state <= ACCESS_IDLE;
-      coef_ack <= 1'b0;
+      // An access made before the reset keeps its acknowledge until the
+      // request falls; any other is abandoned.
+      if (access_state != ACCESS_DONE || !coef_req) begin
+        access_state <= ACCESS_IDLE;
+        coef_ack <= 1'b0;
+      end
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
@@ -643,12 +651,8 @@ module canceller (
           end
         end
         ACCESS_WRITE: begin
-          if (port_rst_n) begin
-            access_state <= ACCESS_DONE;
-            coef_ack <= 1'b1;
-          end else begin
-            access_state <= ACCESS_IDLE;
-          end
+          access_state <= ACCESS_DONE;
+          coef_ack <= 1'b1;
         end
         ACCESS_DONE: begin
           if (!coef_req) begin

@@ -34,6 +34,7 @@ module control_port (
   output logic [10:0]      coef_index,
   output logic [31:0]      coef_wdata,
   input  logic             coef_ack,
+  input  logic             coef_writing,
   input  logic [31:0]      coef_rdata
 );
 
@@ -125,9 +126,11 @@ module control_port (
   // A new access is refused only while the reset port is low, so that one
   // presented in the first cycle after the reset is served. A waiting request
   // also ends on the registered reset, because the canceller drops any
-  // request that its reset finds.
+  // request that its reset finds, except a write in its SRAM cycle: the
+  // canceller makes that write at the first edge of the reset and keeps its
+  // acknowledge up, so the port waits for the acknowledge.
   assign core_reset = ~core_rst_n;
-  assign core_reset_seen = ~core_rst_n | ~core_rst_n_q;
+  assign core_reset_seen = (~core_rst_n & ~coef_writing) | ~core_rst_n_q;
 
   // Decode the presented accesses
   assign write_request = axi_awvalid & axi_wvalid;

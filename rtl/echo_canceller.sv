@@ -93,6 +93,7 @@ module echo_canceller #(
   logic [10:0]       coef_index;
   logic [31:0]       coef_wdata;
   logic              coef_ack;
+  logic              coef_writing;
   logic [31:0]       coef_rdata;
 
   logic [3:0]        hist_ce;
@@ -186,6 +187,7 @@ module echo_canceller #(
     .coef_index(coef_index),
     .coef_wdata(coef_wdata),
     .coef_ack(coef_ack),
+    .coef_writing(coef_writing),
     .coef_rdata(coef_rdata),
     .coef_mem_ce(coef_mem_ce),
     .coef_mem_we(coef_mem_we),
@@ -262,6 +264,7 @@ module echo_canceller #(
     .coef_index(coef_index),
     .coef_wdata(coef_wdata),
     .coef_ack(coef_ack),
+    .coef_writing(coef_writing),
     .coef_rdata(coef_rdata)
   );
 

@@ -42,6 +42,7 @@ module control_port_tb;
   logic [10:0]      coef_index;
   logic [31:0]      coef_wdata;
   logic             coef_ack;
+  logic             coef_writing;
   logic [31:0]      coef_rdata;
 
   control_port dut (
@@ -67,6 +68,8 @@ module control_port_tb;
   end
 
   assign core_rst_n_q = rst_n_q;
+  // A write is in its SRAM cycle in the last run cycle.
+  assign coef_writing = access == ACCESS_RUN && access_count == 1 && taken_write;
   assign core_in_reset = ~rst_n | ~rst_n_q;
 
   int errors = 0;
@@ -107,8 +110,12 @@ module control_port_tb;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
-      coef_ack <= 1'b0;
-      access = coef_req ? ACCESS_HOLD : ACCESS_IDLE;
+      // An access made before the reset keeps its acknowledge until the
+      // request falls; any other is abandoned.
+      if (access != ACCESS_DONE || !coef_req) begin
+        coef_ack <= 1'b0;
+        access = coef_req ? ACCESS_HOLD : ACCESS_IDLE;
+      end
     end else begin
       case (access)
         ACCESS_IDLE: begin
@@ -122,18 +129,16 @@ module control_port_tb;
         end
         ACCESS_RUN: begin
           access_count--;
+          // The access is made at this edge whatever the reset port, as the
+          // canceller decides it from the registered reset.
           if (access_count == 0) begin
-            if (!rst_n) begin
-              access = ACCESS_IDLE;
-            end else begin
-              if (taken_write) begin
-                coefficients[taken_index] = taken_data;
-              end
-              coef_rdata <= coefficients[taken_index];
-              coef_ack <= 1'b1;
-              served++;
-              access = ACCESS_DONE;
+            if (taken_write) begin
+              coefficients[taken_index] = taken_data;
             end
+            coef_rdata <= coefficients[taken_index];
+            coef_ack <= 1'b1;
+            served++;
+            access = ACCESS_DONE;
           end
         end
         ACCESS_DONE: begin

@@ -396,9 +396,11 @@ def build(scenario):
     s.write_all(s.random_words(N))
     s.sync()
 
-    # Accesses cut by a core reset, and one that completes just before it
+    # Accesses cut by a core reset, one whose SRAM write meets the first edge
+    # of the reset, which is made and acknowledged, and one that completes
+    # just before it
     print("coefficient accesses against a core reset")
-    for offset, abandoned in ((2, True), (3, True), (4, False)):
+    for offset, abandoned in ((2, True), (3, False), (4, False)):
         s.add_op(True, 77, 0x0BAD0000 + offset, abandon=abandoned)
         s.idle(offset)
         for _ in range(3):
