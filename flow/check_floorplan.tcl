@@ -14,6 +14,8 @@ proc judge {ok item detail} {
 set target_utilization 48.0
 set utilization_tolerance 1.0
 set target_aspect 2.0
+# The outline frozen at RTL b20ddad (run 08), in um
+set frozen_die {0.0 0.0 324.0 162.0}
 set aspect_tolerance 0.01
 set target_channel 20.0
 set top_signal_layer M7
@@ -91,6 +93,16 @@ puts [format "check: %.1f%% utilization in this database" [utilization $block]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] outline/aspect \
   [format "die %.3f x %.3f um, %.3f to 1" [expr {[$die dx] / $micron}] [expr {[$die dy] / $micron}] $aspect]
+
+set die_um [list [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micron}] \
+  [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
+set same_die 1
+foreach have $die_um want $frozen_die {
+  if {abs($have - $want) > 0.0005} {
+    set same_die 0
+  }
+}
+judge $same_die outline/frozen [format "die (%.3f %.3f) to (%.3f %.3f) um, frozen outline (%.1f %.1f) to (%.1f %.1f) um" {*}$die_um {*}$frozen_die]
 
 # SRAMs
 array unset sram

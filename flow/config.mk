@@ -33,9 +33,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DRIVER_LIB_SLOW) $(ADDITIONAL_LIB
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DRIVER_LIB_FAST) $(ADDITIONAL_LIBS)
 
 # Floorplan
+# The outline frozen at RTL b20ddad (run 08): a die of 324.0 x 162.0 um, 2 to 1, with the core 2.16 um inside it.
+# It was sized then for 48% utilization at that netlist; flow/floorplan.tcl now only reports the utilization.
+export DIE_AREA = 0 0 324.000 162.000
+export CORE_AREA = 2.160 2.160 321.840 159.840
 export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT = 2
-export FLOORPLAN_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan_slvt.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl

@@ -31,4 +31,9 @@ set head [lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0]
 $head connect [[$block findBTerm {scan_in[4]}] getNet]
 puts "damage: [[$head getInst] getName]/SI moved from scan_in\[3\] to scan_in\[4\]"
 
+# Widen the die by one placement site
+set die [$block getDieArea]
+$block setDieArea [odb::Rect x [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.054 * $micron)}] [$die yMax]]
+puts "damage: die widened by 0.054 um"
+
 write_db $::env(DAMAGED_ODB)

@@ -17,35 +17,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization
-# Taps stand in every row at each end and about every tap distance, so the core is found in a few rounds.
+# Report the utilization of the frozen outline
+# The die and core come from the flow's settings (DIE_AREA, CORE_AREA): the outline was frozen at RTL b20ddad,
+# so a netlist change after the freeze moves the utilization, never the outline.
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / $micron / $micron}]
 set row_height [expr {[$tap_master getHeight] / $micron}]
-set site_width 0.054
-set margin $::env(FLOORPLAN_MARGIN)
-set aspect $::env(FLOORPLAN_ASPECT)
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set tap_total 0.0
-for {set round 0} {$round < 4} {incr round} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-
-  # Solve (aspect * die_height - 2 margin) (die_height - 2 margin) = core_area
-  set a $aspect
-  set b [expr {-2.0 * $margin * ($aspect + 1)}]
-  set c [expr {4.0 * $margin * $margin - $core_area}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-  set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin}]
-  set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
-  set rows [expr {round($core_height / $row_height)}]
-  set tap_total [expr {$rows * (2 + ceil($core_width / 25.0)) * $tap_area}]
-}
-set die_width [expr {$core_width + 2 * $margin}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+# Taps stand in every row at each end and about every 25 um.
+set rows [expr {round($core_height / $row_height)}]
+set tap_total [expr {$rows * (2 + ceil($core_width / 25.0)) * $tap_area}]
 
 puts [format "floorplan: cells %.1f um2, taps %.1f um2 (estimate), macros %.1f um2" $cell_area $tap_total $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (frozen), utilization %.2f%%, target %s%%" \
   $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}] $::env(FLOORPLAN_UTILIZATION)]

@@ -77,7 +77,7 @@ check-floorplan-fails:
 	  echo "flow: the check passed a damaged database"; exit 1; \
 	fi
 	@grep '^FAIL' $(FLOW_WORK)/damaged/check.log
-	@for item in macros/orientation/working2 pins/sides scan/structure; do \
+	@for item in outline/frozen macros/orientation/working2 pins/sides scan/structure; do \
 	  grep -q "^FAIL $$item:" $(FLOW_WORK)/damaged/check.log || { echo "flow: the check missed the damage to $$item"; exit 1; }; \
 	done
 	@grep -q '^check: .* checks failed' $(FLOW_WORK)/damaged/check.log || { echo "flow: the check did not finish"; exit 1; }

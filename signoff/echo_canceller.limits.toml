@@ -86,9 +86,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[goal]]
-figure = "bench_max_transform_cycles"
+figure = "bench_transform_cycles"
 max = 19296
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 52488
