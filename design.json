@@ -27,13 +27,13 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=edge0", "+test=lost", "+test=corereset", "+test=refstress",
-                 "+test=axi", "+test=timeout", "+test=w8"]
+                 "+test=axi", "+test=timeout", "+test=w8", "+test=resetaccess"]
   },
   "spec": "doc/specification.rst",
   "model": "model/echo_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_transform_cycles", "claimed": null},
+  "goal": {"figure": "bench_transform_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

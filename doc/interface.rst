@@ -181,13 +181,17 @@ a window whose burst does not come, since the time-out drops it. A cancelled
 burst that stops short of 2,048 subcarriers without a tag change holds them
 until its next subcarrier, another tag or a core reset ends it. A
 coefficient access in the same cycle as the start of a prefetch is served
-first, and the prefetch then reads the new value. Coefficient reads and writes
-answer SLVERR while the core is in reset, including one already accepted when
-the reset starts, and then change nothing. The exception is a write whose row
-write is due at the first core edge at which ``rst_n`` is sampled low. The core
-decides its SRAM cycles from the registered reset, so that write is made at
-that edge and answers OKAY, and the response may come after the reset has
-started. A new access gets SLVERR only while ``rst_n`` is sampled low, so an
+first, and the prefetch then reads the new value. A coefficient access that a core reset
+finds not yet made answers SLVERR and changes nothing, and one already made
+answers OKAY, even if its response comes after the reset has started. The core
+decides its SRAM cycles from the registered reset, so an access is made in its
+cycle also when ``rst_n`` is first low in that cycle. Counted in core cycles
+from the cycle in which an access is presented to an idle port, with the
+coefficients free, a write is made in cycle 4 and a read takes its data in
+cycle 3. A core reset whose first low cycle is cycle 4 or later for a write,
+or cycle 3 or later for a read, therefore finds the access made. An access that
+waits for a burst is made later by the same count from the cycle in which it
+is taken. A new access gets SLVERR only while ``rst_n`` is sampled low, so an
 access at the first control edge at which ``rst_n`` is sampled high again
 answers OKAY. A waiting access sees every core reset, even one of a single core
 cycle. A write that the core makes in the same control cycle as a core reset

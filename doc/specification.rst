@@ -486,6 +486,15 @@ Module                  Role                                                    
 ``clock_gate``          wrapper of the kit's ICG cell
 ======================= ================================================================ ==============
 
+Size. The planned cells above add up to the original estimate of about 50,000.
+The first synthesis at W = 4 gave 72,323 cells and the RTL at freeze 75,640
+(``runs/01-first-synthesis.rst``, ``runs/07-first-signoff-run.rst``), because
+the estimate left out the pipeline registers around every multiplier. The
+corrected planned size is therefore about 75,000 cells at W = 4. The block
+must stay under a ceiling of 100,000 cells after synthesis. The ceiling is
+twice the original estimate, because synthesis settings alone can move a cell
+count by half, and it is not a planned size.
+
 Pipeline
 ~~~~~~~~
 
@@ -521,7 +530,11 @@ the registers that need a reset. Data path registers have no reset.
   L, cancelled as they were classified, so none is lost. A cancelled burst cut
   by the reset leaves each coefficient row either updated or unchanged.
   Coefficient and counter accesses from the control port answer SLVERR while
-  the core is in reset, including one already accepted when the reset starts.
+  the core is in reset, including one already accepted when the reset starts,
+  unless the core has already made it. The core decides its SRAM cycles from
+  the registered reset, so no SRAM input depends on the reset port through
+  logic, and a write in its SRAM cycle at the first edge of the reset is made
+  and answers OKAY.
 * A control reset alone clears the registers to their defaults (frozen),
   holds the AXI ready outputs low, and leaves the data path running. A
   coefficient row access already started in the core domain completes.
@@ -543,16 +556,19 @@ Floorplan and clocking
 ----------------------
 
 The macros are 16.72 x 84 um each, 14,045 um2 together, with all pins on one
-long edge (M4). The outline is a rectangle twice as wide as it is tall, set at
+long edge (M4). The outline is a rectangle twice as wide as it is tall, sized for
 48% utilization (cells, taps and macros over the core, as sign-off counts it)
-from the post-scan cell area of the synthesized netlist, which the floorplan
-script computes by counting every flip-flop at its scan twin's area. The
+from the post-scan cell area of the synthesized netlist, counting every
+flip-flop at its scan twin's area. The
 plan's 6,300 um2 of cells would give a core of about 291 x 146 um. The first
 synthesis at W = 4 gives 9,844 um2 after scan, so the core is
 (9,844 + 14,045 + taps) / 0.48, about 50,200 um2, or 319.1 x 157.4 um, inside a die of
 323.5 x 161.7 um with a 2.16 um margin (``runs/03-first-placement.rst``). The
-RTL at freeze gives 9,936 um2 after scan, a core of 319.7 x 157.7 um and a die
-of 324.0 x 162.0 um (``runs/07-first-signoff-run.rst``). Two
+RTL at freeze gives 9,936 um2 after scan, a core of 319.680 x 157.680 um and a
+die of 324.0 x 162.0 um (52,488 um2, ``runs/07-first-signoff-run.rst``). That
+outline is frozen. The flow takes the die and core as fixed values, so a later
+netlist change moves the utilization, not the outline, and the floorplan check
+fails on any other die. Two
 macro heights (168 um) exceed the core height, so no two macros share an x
 span.
 

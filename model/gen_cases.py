@@ -58,6 +58,13 @@ FLAG_NO_STROBE = 0x040
 FLAG_DONE_WINDOW = 0x080
 FLAG_HOLD = 0x100
 FLAG_RACE = 0x200
+FLAG_ABANDON = 0x800
+
+# Core cycles from the presentation of a coefficient access to an idle port, outside a prefetch, to the first
+# core reset edge that it survives. The interface document gives the rule but not these cycles, so they pin
+# the design's timing.
+WRITE_ROW_DUE = 4
+READ_ANSWER_DUE = 3
 
 INFINITY = 1 << 60
 
@@ -259,13 +266,23 @@ class Case:
         self.resets.append(dict(kind="control", time=int(time), length=int(length)))
         return int(time + length)
 
+    def reset_after(self, operation, kind, offset, length):
+        # Reset the core or the control port offset core cycles after an exact access is presented
+        if not operation["exact"] or not is_coefficient(operation["address"]):
+            raise Refused("a reset against an access needs an exact coefficient access")
+        operation["reset_after"] = dict(kind=kind, offset=int(offset))
+        operation["abandon"] = kind == "control"
+        if kind == "control":
+            return self.control_reset(operation["at"] + offset, length)
+        return self.core_reset(operation["at"] + offset, length)
+
     # Control port accesses
 
     def access(self, write, address, value=0, at=None, exact=False, pair=False, strobe=True,
                figure=False, done_window=None, hold=False, race=None, label=""):
         operation = dict(write=write, address=address, value=value & 0xFFFFFFFF, at=at, exact=exact,
                          pair=pair, strobe=strobe, figure=figure, done_window=done_window, hold=hold, race=race,
-                         label=label)
+                         label=label, reset_after=None, abandon=False)
         if race is not None and not (write and is_coefficient(address) and at is not None):
             raise Refused("only a timed coefficient write can race a prefetch")
         if at is None:
@@ -725,12 +742,16 @@ class Schedule:
         operation_time = time
         if in_ranges(time, self.case.control_ranges):
             raise Refused(f"access {index} starts during a control reset")
+        owned = self.owned_reset(operation)
         for low, high in self.case.control_ranges:
-            if 0 <= low - time < 200:
+            if 0 <= low - time < 200 and low != owned:
                 raise Refused(f"access {index} may be in progress at a control reset")
         self.op_result[index] = dict(issue=operation_time)
         address = operation["address"]
         target, word = decode(address)
+        if target == "coefficient" and operation["reset_after"] is not None:
+            self.race_reset(index, time)
+            return
         if target == "coefficient":
             arrival = time + self.v.arrive
             self.at(arrival, 9, "coefficient", index)
@@ -769,11 +790,31 @@ class Schedule:
             return
         self.finish_op(index, time + self.v.answer, SLVERR, None)
 
+    def owned_reset(self, operation):
+        reset = operation["reset_after"]
+        return None if reset is None else operation["at"] + reset["offset"]
+
+    def race_reset(self, index, time):
+        # A core reset before the row write or the answer is due fails the access, which changes nothing
+        operation = self.case.ops[index]
+        reset = operation["reset_after"]
+        if self.block_start is not None and self.block_start - ENGINE_MARGIN < time:
+            raise Refused(f"access {index} meets a prefetch")
+        due = WRITE_ROW_DUE if operation["write"] else READ_ANSWER_DUE
+        if reset["kind"] == "core" and reset["offset"] < due:
+            self.finish_op(index, time + 40, SLVERR, None)
+            return
+        self.op_result[index]["served"] = time
+        self.finish_op(index, time + 40, OKAY, ("coefficient", time))
+
     def on_coefficient(self, index):
         time = self.now
         operation = self.case.ops[index]
         self.coefficient_arrivals.append((index, time))
+        owned = self.owned_reset(operation)
         for low, high in self.case.core_ranges:
+            if low == owned:
+                continue
             if low - 300 < time < low or (high <= time < high + 300 and not operation["exact"]):
                 raise Refused(f"coefficient access {index} lies near the edge of a core reset")
         if self.core_in_reset(time):
@@ -785,8 +826,10 @@ class Schedule:
         self.serve_coefficient(index, time + self.v.serve)
 
     def serve_coefficient(self, index, time):
+        operation = self.case.ops[index]
+        owned = self.owned_reset(operation)
         for low, high in self.case.core_ranges:
-            if low - 300 < time < low:
+            if low - 300 < time < low and low != owned:
                 raise Refused(f"coefficient access {index} is served next to a core reset")
         self.op_result[index]["served"] = time
         self.finish_op(index, time + self.v.answer, OKAY, ("coefficient", time))
@@ -1204,6 +1247,8 @@ def write_case(case, schedules, result, directory):
         if operation["race"] is not None:
             flags |= FLAG_RACE
             high = operation["race"]
+        if operation["abandon"]:
+            flags |= FLAG_ABANDON
         if not operation["write"] and response == OKAY:
             if decode(operation["address"])[0] == "transform":
                 flags |= FLAG_FIGURE
@@ -1670,6 +1715,111 @@ def build_axi():
     return case
 
 
+def access_epoch(case, start, tag, label):
+    # Stream a window's samples, then send its cancelled burst
+    segment = len(case.segment_samples) - 1
+    s = case.segment_count(segment) + 80
+    case.stream(start, s + N + 56 - case.segment_count(segment), spacing=2)
+    descriptor = cadence_window(case, segment, s, tag, label=label)
+    burst_end = case.burst(tag, descriptor + 10800, source=(segment, s))
+    return burst_end
+
+
+def build_resetaccess():
+    case = Case("resetaccess", 909)
+    case.write(CONTROL, control_word(4, False))
+    case.preload(echo_coefficients(case.rng))
+    tag = 140
+    time = 20
+    target = 100
+
+    def next_target():
+        nonlocal target
+        target = (target + 37) % N
+        return target
+
+    def value():
+        return int(case.rng.integers(0, 1 << 32))
+
+    # Core reset at each core cycle around the row write or answer of a coefficient write or read, while a
+    # passing burst runs into the reset
+    for write in (True, False):
+        for offset in range(-1, 13):
+            kind = "write" if write else "read"
+            burst_end = access_epoch(case, time, tag, f"window {tag}")
+            at = burst_end + 400
+            at += at % 2
+            k = next_target()
+            operation = case.access(write, COEFFICIENT + 4 * k, value(), at=at, exact=True,
+                                    label=f"C[{k}] {kind}, core reset {offset} cycles after")
+            reset_end = case.reset_after(operation, "core", offset, 8)
+            case.burst(tag - 100, burst_end + 40, count=at + offset + 4 - burst_end - 40)
+            case.read(COEFFICIENT + 4 * k, at=reset_end + 300, label=f"C[{k}] after the core reset")
+            case.new_segment()
+            time = reset_end + 500
+            tag += 1
+
+    # Accesses in the first cycle after a core reset, and one presented during it
+    for first in ("read", "write", "control"):
+        burst_end = access_epoch(case, time, tag, f"window {tag}")
+        k = next_target()
+        low = burst_end + 400
+        low += low % 2
+        reset_end = case.core_reset(low, 120)
+        case.burst(tag - 100, burst_end + 40, count=low + 60 - burst_end - 40)
+        if first == "write":
+            case.write(COEFFICIENT + 4 * k, value(), at=low + 10, label=f"C[{k}] write during the core reset")
+        if first == "control":
+            case.write(CONTROL, control_word(6, False), at=reset_end, exact=True,
+                       label="CONTROL write in the first cycle after the core reset")
+        else:
+            case.access(first == "write", COEFFICIENT + 4 * k, value(), at=reset_end, exact=True,
+                        label=f"C[{k}] {first} in the first cycle after the core reset")
+        case.read(COEFFICIENT + 4 * k, at=reset_end + 300, label=f"C[{k}] after the core reset")
+        case.new_segment()
+        time = reset_end + 500
+        tag += 1
+
+    # Control reset at each control edge after a coefficient write or read is presented, four to a gap
+    trials = [(write, offset) for write in (True, False) for offset in range(2, 18, 2)]
+    for first in range(0, len(trials), 4):
+        burst_end = access_epoch(case, time, tag, f"window {tag}")
+        at = burst_end + 400
+        at += at % 2
+        case.burst(tag - 100, burst_end + 40, count=1600)
+        for write, offset in trials[first:first + 4]:
+            k = next_target()
+            kind = "write" if write else "read"
+            operation = case.access(write, COEFFICIENT + 4 * k, value(), at=at, exact=True,
+                                    label=f"C[{k}] {kind}, control reset {offset} cycles after")
+            reset_end = case.reset_after(operation, "control", offset, 8)
+            case.read(COEFFICIENT + 4 * k, at=reset_end + 250, label=f"C[{k}] after the control reset")
+            at += 600
+        time = at + 500
+        tag += 1
+
+    # Accesses in the first cycle after a control reset, during a passing burst
+    burst_end = access_epoch(case, time, tag, f"window {tag}")
+    case.burst(tag - 100, burst_end + 40, count=2000)
+    low = burst_end + 400
+    for first in ("read", "write", "control"):
+        low += low % 2
+        reset_end = case.control_reset(low, 20)
+        k = next_target()
+        if first == "control":
+            case.read(CONTROL, at=reset_end, exact=True, label="CONTROL read in the first cycle after the control reset")
+        else:
+            case.access(first == "write", COEFFICIENT + 4 * k, value(), at=reset_end, exact=True,
+                        label=f"C[{k}] {first} in the first cycle after the control reset")
+        case.read(COEFFICIENT + 4 * k, at=reset_end + 100, label=f"C[{k}] after the control reset")
+        low = reset_end + 500
+    tag += 1
+    burst_end = access_epoch(case, low + 500, tag, f"window {tag}")
+    case.descriptor(burst_end + 3000, tag + 1, 0, "last window waits")
+    case.final_reads(burst_end + 6000, sample_indices())
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "edge0": build_edge0,
@@ -1679,6 +1829,7 @@ BUILDERS = {
     "timeout": build_timeout,
     "refstress": build_refstress,
     "axi": build_axi,
+    "resetaccess": build_resetaccess,
 }
 
 

@@ -2,9 +2,9 @@
 
 module echo_canceller_tb;
 
-  localparam int MAX_REFERENCE = 65536;
+  localparam int MAX_REFERENCE = 131072;
   localparam int MAX_WINDOW = 256;
-  localparam int MAX_RECEIVED = 65536;
+  localparam int MAX_RECEIVED = 131072;
   localparam int MAX_RESET = 64;
   localparam int MAX_ACCESS = 8192;
   localparam int MAX_CHOICE = 4096;
@@ -24,6 +24,7 @@ module echo_canceller_tb;
   localparam int FLAG_DONE_WINDOW = 32'h080;
   localparam int FLAG_HOLD = 32'h100;
   localparam int FLAG_RACE = 32'h200;
+  localparam int FLAG_ABANDON = 32'h800;
   localparam int HOLD_CYCLES = 4;
 
   // Ports
@@ -388,6 +389,21 @@ module echo_canceller_tb;
     if (aw_fire) aw_done = 1'b1;
     if (w_fire) w_done = 1'b1;
     if (ar_fire) ar_done = 1'b1;
+
+    // Drop an access that a control reset abandons
+    if (!ctl_rst_n && edge_index == control_reset_from && start_edge >= 0) begin
+      for (int index = 0; index < 2; index++) begin
+        int held = index == 0 ? write_access : read_access;
+        if (held >= 0 && (access_flags(held) & FLAG_ABANDON) == 0) begin
+          fail($sformatf("%s abandoned by a control reset", access_text(held)));
+        end else if (held >= 0) begin
+          $display("cycle %0d: %s abandoned by the control reset", edge_index, access_text(held));
+          accesses_done++;
+        end
+      end
+      write_access = -1;
+      read_access = -1;
+    end
 
     // Control reset holds every ready and response low
     if (!ctl_rst_n && edge_index >= control_reset_from + 8) begin
