@@ -83,6 +83,12 @@ check-floorplan-fails:
 	@grep -q '^check: .* checks failed' $(FLOW_WORK)/damaged/check.log || { echo "flow: the check did not finish"; exit 1; }
 	@echo "flow: the check failed on each damage, as it must"
 
+# List the paths from a port to a macro pin or to a port, in both modes
+PORT_PATHS_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+.PHONY: port-paths
+port-paths:
+	$(FLOW_ORFS) PORT_PATHS_ODB=$(abspath $(PORT_PATHS_ODB)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port_paths.tcl RUN_LOG_NAME_STEM=3_port_paths
+
 # Show the constraint and supply checks failing on bad inputs
 flow-checks-fails:
 	@mkdir -p $(FLOW_WORK)/damaged
@@ -93,6 +99,7 @@ ci-flow: place
 	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) --out $(FLOW_BUILD)/signoff-early --early $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fails
+	$(MAKE) --no-print-directory port-paths
 	$(MAKE) --no-print-directory flow-checks-fails
 
 # Clock tree to GDS
