@@ -76,8 +76,9 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route_repair.tcl
 # Setup margin of the useful skew and sizing that follow the flow's repair at global route, in ps.
-# Run 07's routed setup was 23 ps better than its global route figure.
-export GRT_SETUP_MARGIN = 0
+# With the wire values of flow/wire_rc.tcl, the global route slack of run 08's worst register paths was within
+# 1.3 ps of the routed slack on average, with a standard deviation of 7.8 ps, and the margin covers two of them.
+export GRT_SETUP_MARGIN = 15
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64

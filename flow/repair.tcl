@@ -4,6 +4,12 @@ source [file join $::env(FLOW_ROOT) flow slvt_cap.tcl]
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 
 estimate_parasitics -placement
+
+# Buffer long nets
+# The extraction lumps a long net's coupling at its far end, so run 08's 218 um SRAM read nets read twice
+# their Elmore delay when routed (238 ps against 111 estimated). No net may run more than 150 um unbuffered.
+repair_design -max_wire_length 150
+estimate_parasitics -placement
 report_slvt "before repair"
 
 # Repair with LVT cells first
