@@ -1,5 +1,8 @@
 # Before the clock tree
 
+# Build the scan enable tree on the placed cells
+source [file join $::env(FLOW_ROOT) flow scan_enable_tree.tcl]
+
 # Estimate clock wires on M5, where the trunks run, not at the platform's average of all layers
 set_wire_rc -clock -layer M5
 

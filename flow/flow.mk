@@ -103,9 +103,9 @@ ci-flow: place
 	$(MAKE) --no-print-directory flow-checks-fails
 
 # Clock tree to GDS
-FLOW_CTS_INPUTS = flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl \
+FLOW_CTS_INPUTS = flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc flow/clock_tree.tcl flow/scan_enable_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl \
 	flow/useful_skew.tcl flow/slvt_cap.tcl flow/port_buffers.tcl flow/supply_check.tcl flow/layer_rc.tcl
-FLOW_GRT_INPUTS = flow/global_route.tcl flow/global_route_repair.tcl flow/clock_repairs.tcl flow/clock_report.tcl flow/slvt_cap.tcl flow/supply_check.tcl
+FLOW_GRT_INPUTS = flow/global_route.tcl flow/wire_rc.tcl flow/global_route_repair.tcl flow/clock_repairs.tcl flow/clock_report.tcl flow/slvt_cap.tcl flow/supply_check.tcl
 FLOW_ROUTE_INPUTS = flow/supply_check.tcl flow/layer_rc.tcl
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl flow/final_timing.tcl flow/clock_report.tcl
 
@@ -127,7 +127,7 @@ final: route
 # The ECO writes the fill stage of its own ORFS variant, and ORFS then writes that variant's final database and GDS,
 # which sign-off reads. With nothing to repair, the variant holds the routed database unchanged.
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/eco
-FLOW_ECO_INPUTS = flow/eco.tcl flow/timing_report.tcl flow/global_route.tcl flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc constraints/shift.sdc \
+FLOW_ECO_INPUTS = flow/eco.tcl flow/timing_report.tcl flow/global_route.tcl flow/wire_rc.tcl flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc constraints/shift.sdc \
 	flow/clock_report.tcl flow/clock_repairs.tcl flow/slvt_cap.tcl flow/layer_rc.tcl flow/final_timing.tcl flow/port_buffers.tcl flow/supply_check.tcl
 FLOW_ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco
 FLOW_ECO = $(FLOW_ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
