@@ -1,5 +1,7 @@
 // Echo canceller testbench
 
+`include "activity_checks.sv"
+
 module echo_canceller_tb;
 
   localparam int MAX_REFERENCE = 131072;
@@ -102,6 +104,11 @@ module echo_canceller_tb;
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
+  );
+
+  macro_activity_check u_activity_check (
+    .clk(clk),
+    .rst_n(rst_n)
   );
 
   // Vectors
@@ -671,6 +678,7 @@ module echo_canceller_tb;
         $display("FIGURE transform_cycles %0d", transform_figure);
       end
     end
+    errors += activity_result::report();
     if (errors != 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");

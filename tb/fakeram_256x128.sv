@@ -1,5 +1,54 @@
 // SRAM macro simulation model
 
+// Pins of each macro as it took them at its last clock edge, for the testbench's activity checks
+// Icarus runs only the four-state reset check, which needs no record, and crashes on the name search.
+`ifndef __ICARUS__
+package macro_activity;
+
+  localparam int MACROS = 10;
+
+  string             names [MACROS];
+  bit [MACROS-1:0]   known = '0;
+  logic [MACROS-1:0] ce;
+  logic [MACROS-1:0] we;
+  logic [7:0]        addr [MACROS];
+  int                unknown = 0;
+
+  // Number a macro from its instance name: history_N is 0 to 3, working_N 4 to 7, coefficient_N 8 and 9
+  function automatic int enrol(string path);
+    string kind;
+    int    first;
+    int    count;
+    for (int choice = 0; choice < 3; choice++) begin
+      kind = (choice == 0) ? "history_" : (choice == 1) ? "working_" : "coefficient_";
+      first = 4 * choice;
+      count = (choice == 2) ? 2 : 4;
+      for (int position = 0; position + kind.len() < path.len(); position++) begin
+        if (path.substr(position, position + kind.len() - 1) == kind) begin
+          for (int digit = 0; digit < count; digit++) begin
+            if (path.substr(position + kind.len(), position + kind.len()) == $sformatf("%0d", digit)
+                && !known[first + digit]) begin
+              known[first + digit] = 1'b1;
+              names[first + digit] = path;
+              return first + digit;
+            end
+          end
+        end
+      end
+    end
+    unknown++;
+    return -1;
+  endfunction
+
+  function automatic void record(int id, logic enable, logic write, logic [7:0] address);
+    ce[id] = enable;
+    we[id] = write;
+    addr[id] = address;
+  endfunction
+
+endpackage
+`endif
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -21,5 +70,22 @@ module fakeram_256x128 (
       end
     end
   end
+
+`ifndef __ICARUS__
+  // Record the pins for the activity checks
+  import macro_activity::*;
+
+  int activity_id = -1;
+
+  initial begin
+    activity_id = enrol($sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (activity_id >= 0) begin
+      record(activity_id, ce_in, we_in, addr_in);
+    end
+  end
+`endif
 
 endmodule
