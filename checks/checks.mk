@@ -10,7 +10,7 @@ RESET_XCHECK_NETLIST ?= build/flow/results/asap7/echo_canceller/base/1_2_yosys.v
 SCAN_SHIFT = $(PYTHON) checks/scan_shift.py $(if $(SCAN_SHIFT_ODB),--odb $(SCAN_SHIFT_ODB))
 RESET_XCHECK = $(PYTHON) checks/reset_xcheck.py --netlist $(RESET_XCHECK_NETLIST)
 
-.PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
+.PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails views-check views-check-fails
 
 scan-shift:
 	$(SCAN_SHIFT) --out $(CHECKS_WORK)/scan_shift
@@ -50,3 +50,35 @@ reset-xcheck-fails:
 	grep -E '^  FAIL axi_bvalid is x .*\((ctl_rst_n alone|both resets)\)' $$log \
 	  || { echo "checks: the damaged copy failed for another reason (see $$log)"; exit 1; }
 	@echo "checks: the reset check failed on the damaged copy, as it must"
+
+# Hand-off views, read back as the chip top reads them
+# The library GDS list is the one the flow streams with, from ORFS.
+VIEWS_DIR ?= build/flow/views
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_CHECK = library_gds=$$($(FLOW_ORFS) print-GDS_FILES | sed -n 's/^GDS_FILES: *//p'); \
+	$(VIEWS_PYTHON) checks/views_check.py --views $(VIEWS_DIR) --tech-lef $(VIEWS_TECH_LEF) --library-gds $$library_gds
+
+views-check:
+	@$(VIEWS_CHECK) --out $(CHECKS_WORK)/views_check
+
+# Damage a copy of one view at a time and expect its own failure
+views-check-fails:
+	@mkdir -p $(CHECKS_WORK)/views_check_fails
+	@for damage in lef-size lef-pin lib-setup gds-top gds-empty; do \
+	  log=$(CHECKS_WORK)/views_check_fails/$$damage.log; \
+	  echo "checks: views check on a copy with damage '$$damage'"; \
+	  if ( $(VIEWS_CHECK) --damage $$damage --out $(CHECKS_WORK)/views_check_fails/$$damage ) > $$log 2>&1; then \
+	    echo "checks: the views check passed a damaged copy ($$damage, see $$log)"; exit 1; \
+	  fi; \
+	  case $$damage in \
+	    lef-size) expected='^FAIL lef/size: 330.000 x 162.000 um' ;; \
+	    lef-pin) expected='^FAIL lef/pin_sides: 1 pins off their edge .*rx_valid \(inside' ;; \
+	    lib-setup) expected='^FAIL lib/slow/rx_\*, window_\*/setup: .*worst rx_data\[5\]' ;; \
+	    gds-top) expected="^FAIL gds/top: top cells \['echo_canceler'\]" ;; \
+	    gds-empty) expected='^FAIL gds/references: .*VIA_via5_6' ;; \
+	  esac; \
+	  grep '^views: damage:' $$log; \
+	  grep -E "$$expected" $$log || { echo "checks: the '$$damage' damage failed for another reason (see $$log)"; exit 1; }; \
+	done
+	@echo "checks: the views check failed on each damage, as it must"
