@@ -130,7 +130,14 @@ FLOW_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/eco
 FLOW_ECO_INPUTS = flow/eco.tcl flow/timing_report.tcl flow/global_route.tcl flow/wire_rc.tcl flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc constraints/shift.sdc \
 	flow/clock_report.tcl flow/clock_repairs.tcl flow/slvt_cap.tcl flow/layer_rc.tcl flow/final_timing.tcl flow/port_buffers.tcl flow/supply_check.tcl
 FLOW_ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco
-FLOW_ECO = $(FLOW_ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+# The ECO routes the whole block again. FLOW_ECO_ROUTE=incremental routes only the nets that it changed, but each
+# of the detailed router's first passes still works through the whole block, at about the pace of a full route.
+# The stage fails where its log shows a repair on wire load models, since every repair needs the routed parasitics.
+FLOW_ECO_ROUTE ?= full
+FLOW_ECO_LOG = $(FLOW_WORK)/logs/asap7/echo_canceller/eco/6_eco.log
+FLOW_ECO = $(FLOW_ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE=$(FLOW_ECO_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	{ { test -s $(FLOW_ECO_LOG) && ! grep -E "EST-0027|no estimated parasitics|wire load model" $(FLOW_ECO_LOG); } || \
+	  { echo "flow: the ECO log is missing or shows a repair without parasitics"; false; }; } && \
 	$(FLOW_ECO_ORFS) do-6_report do-gds && \
 	$(FLOW_ECO_ORFS) REPORT_MODE=func run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_func && \
 	$(FLOW_ECO_ORFS) REPORT_MODE=shift run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_shift
