@@ -90,6 +90,9 @@ export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_timing.tcl
 # The ECO routes the whole block again, which moved hold by up to 8 ps against the repaired figure.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
+# The routed database is kept without a reroute where hold has the 5 ps that the top needs at FF, since the
+# routed extraction is sign-off's within 0.1%; a repair still aims at the full margin.
+export ECO_HOLD_KEEP = 5
 
 # Views
 DRIVER_LIB_TYPICAL = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
