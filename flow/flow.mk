@@ -194,3 +194,27 @@ pictures:
 	openroad -python -exit flow/layout_picture.py $(FLOW_FINAL)/6_final.odb $(FLOW_PICTURES)/routed.png
 	openroad -python -exit flow/congestion_map.py $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_PICTURES)/congestion.png
 	openroad -python -exit flow/ir_map.py $(FLOW_FINAL)/6_final.odb $(FLOW_SIGNOFF_OUT)/ir 0.7 $(FLOW_PICTURES)/ir_drop.png
+
+# Global route parasitics against the routed extraction
+# Reads the base results only, so it can run while a later stage or the ECO still works in the build folder.
+# Each openroad session takes about 2 GB.
+RC_COMPARE_RESULTS ?= $(FLOW_RESULTS)
+RC_COMPARE_WORK ?= $(FLOW_WORK)/rc_compare
+RC_COMPARE_THREADS ?= 4
+RC_COMPARE_INPUTS = 5_1_grt.odb 5_1_grt.sdc 6_final.odb 6_final.sdc 6_final.spef
+RC_COMPARE_OUT = $(abspath $(RC_COMPARE_WORK))
+RC_COMPARE_RUN = set -o pipefail; $(FLOW_ORFS) NUM_CORES=$(RC_COMPARE_THREADS) WORK_HOME=$(RC_COMPARE_OUT) RESULTS_DIR=$(RC_COMPARE_OUT) LOG_DIR=$(RC_COMPARE_OUT) \
+	REPORTS_DIR=$(RC_COMPARE_OUT) OBJECTS_DIR=$(RC_COMPARE_OUT) RC_COMPARE_RESULTS=$(abspath $(RC_COMPARE_RESULTS)) \
+	RC_COMPARE_DIR=$(RC_COMPARE_OUT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rc_compare.tcl
+
+.PHONY: rc-compare
+rc-compare:
+	@for file in $(RC_COMPARE_INPUTS); do \
+	  test -s $(RC_COMPARE_RESULTS)/$$file || { echo "rc-compare: missing $(RC_COMPARE_RESULTS)/$$file"; exit 1; }; \
+	done
+	@mkdir -p $(RC_COMPARE_OUT)
+	@echo "rc-compare: timing the routed block, log in $(RC_COMPARE_OUT)/routed.log"
+	@$(RC_COMPARE_RUN) RC_COMPARE_STAGE=routed RUN_LOG_NAME_STEM=routed | grep --line-buffered -E '^rc-compare|ERROR|^Error'
+	@echo "rc-compare: timing the global route, log in $(RC_COMPARE_OUT)/global_route.log"
+	@$(RC_COMPARE_RUN) RC_COMPARE_STAGE=global_route RUN_LOG_NAME_STEM=global_route | grep --line-buffered -E '^rc-compare|ERROR|^Error'
+	@python3 flow/rc_compare.py $(RC_COMPARE_OUT) $(RC_COMPARE_RESULTS)/6_final.spef
