@@ -1,80 +1,315 @@
 Integration notes
 =================
 
-These notes are for the node-chip top that places six instances of
-``echo_canceller``, one for each 96 MHz channel. The port behaviour is in the
-interface document and the function in the specification.
+The node-chip top places six instances of ``echo_canceller``, one for each
+96 MHz channel. Each instance is a hard block with its own clocks, resets,
+control port and scan chains. These notes give what you need to place,
+connect, time and power the six copies. The behaviour at the ports is in the
+interface document, and the floorplan, grid and clock tree behind the
+figures here are in the specification, Floorplan and clocking.
+
+Every figure below names the run that made it. The hand-off views come from
+the run that the README names, together with its sign-off state. The
+figures here are those of run 08 (RTL b20ddad,
+``runs/08-signoff-after-eco.rst``), which did not pass sign-off. When you
+take views from a later run, read its own figures from ``make views-check``
+and its run record.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final database into
+``make views`` writes the views of the final (ECO) database into
 ``build/flow/views/``:
 
-============================ ==================================================
-View                         Content
-============================ ==================================================
-``echo_canceller.gds``       the layout, with the kit's cells and the SRAMs as
-                             references
-``echo_canceller.lef``       abstract with pins and obstructions
-``echo_canceller_CORNER.lib`` timing model for each corner, each written in an
-                             OpenROAD session with that corner alone
-``echo_canceller.v``         netlist with scan
-``echo_canceller_CORNER.spef`` parasitics for each corner
-``echo_canceller.sdc``       the functional constraints the block was closed to
-============================ ==================================================
+================================ ==============================================================
+View                             Content
+================================ ==============================================================
+``echo_canceller.gds``           layout, with the kit's cells and the SRAMs as references
+``echo_canceller.lef``           abstract with pins, supply pins and obstructions
+``echo_canceller_CORNER.lib``    timing model for ``slow``, ``typical`` and ``fast``
+``echo_canceller.v``             netlist with scan
+``echo_canceller_CORNER.spef``   parasitics, one file per corner name
+``echo_canceller.sdc``           the functional constraints that the block was closed to
+================================ ==============================================================
 
-The timing models are written from constraints without a driving cell on the
-clock port, so that the top's own clock buffer is not counted twice. The
-block is not signed off yet, and no views have been handed over; the latest
-sign-off run, on the ECO database, and its misses are in
-``runs/08-signoff-after-eco.rst``.
+Each Liberty file is written in an OpenROAD session of its own, with only
+its corner's libraries loaded, because a session with several corners gave
+a fast model the slow corner's clock-to-output times. The models are
+written from the functional constraints with the driving cell taken off
+every input, the clock ports included, so that your own clock buffer is not
+counted twice. The Liberty files carry timing only, with no power data.
 
-Clocks and resets
------------------
+The shift-mode constraints are not written as a view. Take them from
+``constraints/shift.sdc`` of the same commit.
 
-``clk`` (1.024 GHz) and ``ctl_clk`` (512 MHz) must come from one source with
-rising edges aligned, because paths between them are timed as synchronous, one
-core period wide. Balance the two clocks at the block's pins. Both resets are
-synchronous and active low; apply both together at power-up. Each can then be
-used alone, with the outcomes that the interface document gives.
+``make views-check`` reads the views back as a top reads them, and fails on
+any item that does not hold:
 
-Port budgets
+* the LEF, with the kit's technology LEF: the class, the size against the
+  frozen die, every port of the interface document with its direction, the
+  edge and layer of every pin, the supply pins on M9, and obstructions that
+  cover the die on M1 to M7;
+* each Liberty file, linked in OpenSTA under a small top with every port of
+  the interface document: setup and hold of every input group and clock to
+  output of every output group against the port budgets, with the
+  neighbours' clocks launched at the block's latest register clock for
+  setup and at its earliest for hold, and the insertion latency of both
+  clocks, which must fall from slow to typical to fast;
+* the GDS, with the kit's cell libraries: one top cell, its bounding box
+  against the LEF, every referenced cell with geometry, and the scan pins
+  east of the SRAM row.
+
+``make views-check-fails`` damages a copy of the views five ways (LEF size,
+a pin moved into the die, a setup arc over budget, a renamed top cell, an
+emptied via) and expects each to fail with its own message.
+
+On run 08's views the check fails on two items. The SRAM cell has no
+geometry (see Known limits), and the setup of ``rst_n`` at slow misses its
+budget. The RTL of commit 964ea4b removes the path behind that miss
+(``runs/09-reset-to-sram.rst``), so its figure is not quoted here.
+
+Clocks
+------
+
+``clk`` and ``ctl_clk`` of an instance must come from one source with
+rising edges aligned, because the paths between them are timed as
+synchronous, one core period wide. The block balances its two trees
+to each other at its crossing registers, so you must deliver both clock
+edges to the pins of an instance at the same time.
+
+The timing models give the insertion latency of each clock as a minimum and
+a maximum clock tree path, from an ideal edge at the pin to the earliest and
+the latest register.
+
+.. table:: Insertion latency in the timing models, run 08 (ps)
+
+   ============ ================= ================= =================
+   Clock pin    Slow              Typical           Fast
+                0.63 V, 100 C     0.70 V, 25 C      0.77 V, 0 C
+   ============ ================= ================= =================
+   ``clk``      245.0 to 371.3    186.0 to 278.4    152.0 to 224.5
+   ``ctl_clk``  292.4 to 363.8    218.7 to 275.0    176.2 to 223.6
+   ============ ================= ================= =================
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the earliest or the latest. The views' SDC names, for
+each clock, the register whose arrival lies nearest that mean at every
+corner, as the reference pin of each input and output delay. In run 08 these
+are ``u_transform_engine.g_unit[0].partial_imag[0][254]$_DFF_P_/CLK`` for
+``core_clk`` and ``u_control_port.axi_rdata[11]$_SDFFE_PN0P_/CLK`` for
+``ctl_clk``. The timing models do not carry the mean, so you must balance
+each instance as follows:
+
+1. Time the top with each instance's netlist and SPEF, not with its timing
+   model, while you build and balance the top's clock tree.
+2. Balance the clock so that the arrival at the reference register of each
+   instance equals the arrival at the neighbours' registers (the upstream
+   FFT, the demapper, the reference source and the control master).
+3. Check the result with the timing models at every corner. If you time
+   with the models alone, launch the neighbours' clocks at the maximum for
+   setup and at the minimum for hold, as the views check does. The margins
+   of run 08 in that pairing are under Port timing.
+
+The flow's own clock reports give the mean arrival at slow and fast (the
+specification, Clock tree). They are measured from a port driven through
+the constraints' BUFx2 driving cell, so they read later than the timing
+models and are not a figure to balance to.
+
+Port timing
+-----------
+
+============================== ================ ============ ==========================================
+Ports                          Budget           Clock        Neighbour
+============================== ================ ============ ==========================================
+``rx_*``, ``window_*``         440 ps input     ``clk``      abutting upstream FFT, west edge
+``ref_valid``, ``ref_data``    535 ps input     ``clk``      downstream reference across the die,
+                                                             west edge
+``ref_ready``                  535 ps output    ``clk``      the same
+``clean_*``                    390 ps output    ``clk``      adjacent demapper, east edge
+``axi_*``                      980 ps each way  ``ctl_clk``  control master, north edge
+``rst_n``                      half the period  ``clk``
+``ctl_rst_n``                  half the period  ``ctl_clk``
+``scan_*`` of chains 0 to 14   half the period  ``clk``      scan controller, south edge
+``scan_*`` of chain 15         half the period  ``ctl_clk``  the same
+============================== ================ ============ ==========================================
+
+The budget is the delay outside the block, counted from the mean register
+clock. Inside, the block has the period less the budget and the setup
+uncertainty. In shift mode every port has 3 ns of input or output delay.
+
+.. table:: Views check on run 08's timing models (ps)
+
+   ============================ ============================== ======== ======== ========
+   Ports                        Check                          Slow     Typical  Fast
+   ============================ ============================== ======== ======== ========
+   ``rx_*``, ``window_*``       setup, used of 506.6           379.2    276.1    222.3
+   ``rx_*``, ``window_*``       setup slack                    127.4    230.4    284.3
+   ``rx_*``, ``window_*``       hold slack                     36.9     19.5     8.0
+   ``ref_valid``, ``ref_data``  setup, used of 411.6           374.2    264.1    204.2
+   ``ref_valid``, ``ref_data``  setup slack                    37.3     147.5    207.4
+   ``ref_valid``, ``ref_data``  hold slack                     41.3     26.8     16.1
+   ``axi_*`` inputs             setup slack                    296.3    469.3    560.7
+   ``axi_*`` inputs             hold slack                     34.0     25.1     14.4
+   ``clean_*``                  clock to output, of 556.6      251.9    172.3    129.3
+   ``ref_ready``                clock to output, of 411.6      182.1    125.9    94.5
+   ``axi_*`` outputs            clock to output, of 943.1      206.9    139.8    101.1
+   ============================ ============================== ======== ======== ========
+
+"Used" is the time that the block takes inside, from the pin to the register
+or from the clock to the pin, against what the budget leaves it.
+
+Hold
+----
+
+Hold at the ports is met at every corner in run 08. The least slack is at
+fast, with 8.0 ps on ``rx_*`` and ``window_*``, 14.4 ps on the control
+inputs and 16.1 ps on the reference, each input changing at the block's
+earliest register clock (table above).
+
+Inside the block, hold is met with +1.6 ps at FF (run 08, sign-off, both
+modes). Flat timing of ASAP7 blocks of this size has read hold inside a
+block 4 to 6 ps worse than the block alone. No run of this block measures that
+loss, so treat it as a planning figure. Run 08's margin would then read -2.4 to -4.4 ps,
+which the top cannot repair inside a hard block. The flow now keeps a routed
+database without routing it again only when hold at FF reaches a keep
+threshold, and otherwise repairs it to a larger margin (the specification,
+Margins). A block kept at the threshold can still read up to 1 ps short in a
+flat top, so time hold flat with the block's netlist and SPEF before
+tape-out.
+
+Resets
+------
+
+``rst_n`` (core) and ``ctl_rst_n`` (control) are active low and synchronous
+to their own clocks, so both clocks must run while a reset is low. A reset
+acts at the first edge of its clock at which it is sampled low, and a
+control reset must therefore cover at least one rising edge of ``ctl_clk``.
+
+At power-up, with both clocks running, assert both resets together. Release
+them together, or the core reset first, because coefficient and counter
+accesses answer SLVERR while the core is in reset. In the first cycle after
+either reset ends, every port accepts transfers. The control registers then
+hold their defaults, with the coefficients frozen and ``step`` at 3. The
+coefficients themselves are undefined until written, because no reset
+clears the SRAMs, so write all 2,048 of them (zeros, for example) before
+you clear ``freeze``.
+
+Each reset can also be used alone in mid-traffic. A core reset clears the
+windows, the engine, the sample count and the counters and keeps the
+coefficients and the control registers. A control reset returns the
+registers to their defaults and leaves the data path running. The interface
+document, Resets, gives both in full. Coefficient accesses follow the
+interface document, Registers. They wait while a burst uses the
+coefficients, and a core reset answers SLVERR to an access that the core
+has not yet made and OKAY to one already made.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, 7,945 in all, in the chains that the
+specification describes (Clocks, resets, modes and test). Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and the chains have the same lengths in
+runs 08 and 13.
+
+=========== =========== ======================
+Chains      Clock       Flip-flops per chain
+=========== =========== ======================
+0           ``clk``     522
+1 to 14     ``clk``     523
+15          ``ctl_clk`` 101
+=========== =========== ======================
+
+A pattern therefore loads in 523 shift cycles. In shift mode ``scan_en`` is
+1 and both clocks run at 100 MHz. ``scan_en`` also drives the test enable
+of the four clock gates, through a buffer tree of its own from its one pin. Only two modes are timed, with ``scan_en`` a constant 0 in func
+and 1 in shift. Switch ``scan_en`` and capture with the clocks at the shift
+period, because an at-speed capture is not timed.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges, each 0.024 um wide at the die edge. The pin placer places the
+pins of each group within its span, in no fixed bit order, so take the
+positions from the LEF of the views that you integrate.
+
+.. table:: Pin map of run 08's LEF
+
+   ======= ====== ===== ========================================== =================================
+   Edge    Layer  Pins  Ports                                      Position
+   ======= ====== ===== ========================================== =================================
+   west    M4     96    ``rx_*``, ``window_*``, ``ref_valid``,     y = 65.8 to 101.2 um
+                        ``ref_data``, ``ref_ready``
+   east    M4     41    ``clean_*``                                y = 86.6 to 97.7 um
+   north   M5     2     ``clk``, ``rst_n``                         x = 166.9 um, near the centre
+   north   M5     116   ``ctl_clk``, ``ctl_rst_n``, ``axi_*``      x = 179.9 to 323.2 um, except
+                                                                   ``axi_bresp[0]`` (9.1 um) and
+                                                                   ``axi_rresp[0]`` (15.0 um)
+   south   M5     33    ``scan_en``, ``scan_in``, ``scan_out``     x = 217.9 to 221.0 um, east of
+                                                                   the SRAM row
+   ======= ====== ===== ========================================== =================================
+
+Some ports are constant or unread, as the interface document specifies:
+
+================================================= ====================================================
+Ports                                             Behaviour
+================================================= ====================================================
+``axi_bresp[0]``, ``axi_rresp[0]``                always 0, since a response is OKAY (0) or SLVERR (2)
+``axi_araddr[1:0]``, ``axi_awaddr[1:0]``          unread, since only aligned 32-bit accesses exist
+``axi_wstrb``                                     unread, since every write is a whole word
+================================================= ====================================================
+
+These ports have no timing arc in the models. You can tie the unread
+inputs, and you will see no transition on the constant outputs.
+
+Power
+-----
+
+VDD and VSS are block pins on the straps of the M9 mesh (the specification,
+Power grid), 15 of each, 157.7 um long. The VSS straps are centred from
+x = 4.16 um to 306.56 um, and each VDD strap 3.2 um east of its VSS strap.
+The LEF obstructs M1 to M9 over the whole die, the supply pins included, so
+connect the top's grid on M9 directly over the pins.
+
+The static IR limit is 3% per rail, shared between the block and the top
+because their drops add, and the plan gives the block half of it (the
+specification, Power grid). With the supplies ideal at its M9 pins and the
+sign-off workload at TT, the block drops:
+
+========= ============= =============== =====================================
+Rail      Block drop    Share of 0.7 V  Left to the top of the 3% (21.0 mV)
+========= ============= =============== =====================================
+VDD       8.26 mV       1.18%           12.74 mV (1.82%)
+VSS       7.80 mV       1.11%           13.20 mV (1.89%)
+========= ============= =============== =====================================
+
+These are run 08's figures. The worst drop lies at the north edge between
+the two coefficient SRAMs. Budget your grid to the other half at each
+instance's pins, so that a later run of the block may use its full half.
+
+One instance takes 71.4 mW at TT on the sign-off workload (run 08), about
+102 mA at 0.7 V, so six instances take 428 mW. The SRAMs' share comes from
+the kit's typical-only SRAM model, so the figure is an estimate.
+
+Known limits
 ------------
 
-Every budget counts from the mean clock arrival at the block's registers.
-
-================= ============== =====================================
-Ports             Budget         Neighbour
-================= ============== =====================================
-``rx_*``,         440 ps input   abutting upstream FFT, west edge
-``window_*``
-``ref_*``         535 ps each    downstream reference across the die,
-                  way            west edge
-``clean_*``       390 ps output  adjacent demapper, east edge
-``axi_*``         980 ps each    control, north edge, on ``ctl_clk``
-                  way
-``rst_n``,        half the
-``ctl_rst_n``,    period
-``scan_*``
-================= ============== =====================================
-
-In shift mode (``scan_en`` at 1, both clocks at 10 ns) every port has 3 ns.
-
-Pins and power
---------------
-
-Received, window and reference pins are on the west edge, cleaned output on
-the east edge, control and the clock pins on the north edge with ``clk`` and
-``rst_n`` at its centre, and scan pins on the south edge east of the SRAM row.
-Signals use M1 to M7. VDD and VSS are block pins on M9 straps, 1.6 um wide at
-a 21.6 um pitch; connect the top's grid to them on M9 or from above.
-
-Inside the block the grid runs M1 and M2 rails, M5, M6 and M7 straps and the
-M8/M9 mesh, each layer joined to the next in its own straps.
-
-The block's static IR drop limit is 3% per rail, and it aims at half of that
-so that the top's own drop can be added. With the supplies ideal at its M9
-pins and the sign-off workload at TT, the ECO database of run 08 drops
-8.26 mV on VDD (1.18% of 0.7 V) and 7.80 mV on VSS. The worst drop lies
-at the north edge between the two coefficient SRAMs.
+* The kit has no layout of ``fakeram_256x128``, so its cell in the GDS is
+  empty at all ten placements, and the views check fails on it. Replace the
+  cell with the SRAM's layout, or accept an empty reference (run 08).
+* The SRAM has a typical timing model only, derated by 10% each way in
+  every mode. Its read and write paths, the power and the IR drop are
+  therefore estimates (run 08).
+* The LEF obstructs M1 to M9 over the whole die, with the M9 supply pins
+  inside the obstruction. Connect on M9 directly over the pins. You cannot
+  route over the block on any layer, M8 and M9 included (run 08).
+* The timing models are written without a driving cell on the clock ports,
+  so their insertion latency is lower than the flow's clock reports. They
+  give the earliest and the latest register, not the mean, so balance to
+  the reference register with the netlist and SPEF, as under Clocks
+  (run 08).
+* The three SPEF files hold one extraction, made with the kit's rules for
+  a single corner, so the parasitics do not vary by corner (run 08).
+* The shift-mode constraints are not written as a view (run 08).
+* Hold inside the block has +1.6 ps at FF, less than the 4 to 6 ps that a
+  flat top takes from it (run 08, see Hold).

@@ -18,7 +18,7 @@ full-duplex band.
 
 This document is the reference for the RTL, the bit-exact model
 (``model/``) and the testbench. What is seen at the ports and registers is
-specified in the interface document (``doc/interface.rst``). Where the two
+specified in the interface document. Where the two
 differ, the interface document wins for port behaviour and this one for
 arithmetic.
 
@@ -555,50 +555,230 @@ port each have a clock gate.
 Floorplan and clocking
 ----------------------
 
-The macros are 16.72 x 84 um each, 14,045 um2 together, with all pins on one
-long edge (M4). The outline is a rectangle twice as wide as it is tall, sized for
-48% utilization (cells, taps and macros over the core, as sign-off counts it)
-from the post-scan cell area of the synthesized netlist, counting every
-flip-flop at its scan twin's area. The
-plan's 6,300 um2 of cells would give a core of about 291 x 146 um. The first
-synthesis at W = 4 gives 9,844 um2 after scan, so the core is
-(9,844 + 14,045 + taps) / 0.48, about 50,200 um2, or 319.1 x 157.4 um, inside a die of
-323.5 x 161.7 um with a 2.16 um margin (``runs/03-first-placement.rst``). The
-RTL at freeze gives 9,936 um2 after scan, a core of 319.680 x 157.680 um and a
-die of 324.0 x 162.0 um (52,488 um2, ``runs/07-first-signoff-run.rst``). That
-outline is frozen. The flow takes the die and core as fixed values, so a later
-netlist change moves the utilization, not the outline, and the floorplan check
-fails on any other die. Two
-macro heights (168 um) exceed the core height, so no two macros share an x
-span.
+The block is one flat partition of 324.0 x 162.0 um with the core 2.16 um
+inside the die on every side. The SRAMs stand along the south edge and in
+the north-east corner, the logic fills the band above them, signals route on
+M1 to M7, and M8 and M9 carry the supply mesh, with the block's supply pins
+on M9. What the chip top needs from the routed block (pin positions,
+insertion latency, IR drop, power and hold) is in the integration notes.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle twice as wide as it is tall, sized for 48%
+utilization. Utilization counts cells, taps and macros over the core, as
+sign-off counts it, with the cells taken from the synthesized netlist and
+every flip-flop at its scan twin's area. Each macro is 16.72 x 84 um with all
+its pins on one long edge (M4), and the ten take 14,044.8 um2.
+
+The plan's 6,300 um2 of cells would have given a core of about 291 x 146 um.
+The first synthesis at W = 4 gave 9,844 um2 after scan and a core of
+319.1 x 157.4 um (``runs/03-first-placement.rst``). The outline was then set
+from the RTL at freeze:
+
+================================== ==============
+Item                               Area (um2)
+================================== ==============
+Cells after scan, RTL b20ddad      9,935.7
+Taps (floorplan estimate)          255.4
+Macros                             14,044.8
+Sum                                24,235.9
+Core at 48%                        50,491
+================================== ==============
+
+A die of height h that is 2h wide, with the core 2.16 um inside it, then
+needs (2h - 4.32)(h - 4.32) = 50,491 um2, so h = 162.1 um. The die is
+324.0 x 162.0 um, a multiple of the 0.27 um row height, and the core
+319.68 x 157.68 um (584 rows), 50,407 um2. The outline is frozen there. The
+flow takes the die and core as fixed values, so a later netlist changes the
+utilization, not the outline, and the floorplan check fails on any other
+die.
+
+================================== ============ ======================
+Database                           Utilization  Source
+================================== ============ ======================
+Floorplan, RTL b20ddad             48.08%       run 08, floorplan
+Floorplan, RTL 964ea4b             48.17%       run 13, floorplan
+Routed ECO database, RTL b20ddad   49.5%        run 08, sign-off
+================================== ============ ======================
+
+Two macro heights (168 um) exceed the core height, so no two macros share an
+x span.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The data flow sets the order of the macros from west to east. Reference
+samples enter at the west edge and are written to the history. Pass 1 of
+every transform reads the history and writes the working memory, and all
+later passes read and write the working memory only. During a burst the
+canceller reads S and R from the working memory and the coefficients from
+their own pair, and its output leaves at the east edge. The history
+therefore sits at the west end, the working memory beside it, and the
+coefficient pair in the east, next to the canceller and the output pins.
 
 * History and working macros stand upright along the south edge as four
-  face-to-face pairs, west to east H0|H1, H2|H3, W0|W1, W2|W3. Each pair's pins
-  face a 20 um channel for its 534 nets and their hold buffers. Macro backs
-  abut, or the gap is a full placement blockage, because rows under 14 um get
-  no taps.
-* The coefficient pair C0|C1 stands in the north-east corner, with its channel
-  opening south.
-* The logic band above the macro row runs from the west edge to the
-  coefficient pair: input registers, reference staging and tracker at its west
-  end, the engine with the permutation and twiddle table above the working
-  pairs, and the control port under the AXI pins.
-* The canceller, updater and output registers sit in the south-east strip
-  below the coefficient pair, beside the east pins.
+  pairs, west to east H0|H1, H2|H3, W0|W1, W2|W3. In each pair the west
+  macro is mirrored (MY), so that the pins of both face a 20 um channel for
+  the pair's 534 nets and their hold buffers. The pairs stand back to back
+  at a pitch of 2 x 16.72 + 20 = 53.44 um. Macro backs abut, or the gap is a
+  full placement blockage, because rows under 14 um get no taps.
+* The coefficient pair C0|C1 stands in the north-east corner, with its
+  channel opening south toward the canceller.
+* The logic band above the macro row, 73.7 um tall, runs from the west edge
+  to the coefficient pair. It holds the input registers, the reference
+  staging and the tracker at its west end, the engine with the permutation
+  and the twiddle table above the working pairs, and the control port under
+  the AXI pins.
+* The canceller, the updater and the output registers sit in the south-east
+  strip, 105.9 x 73.7 um, below the coefficient pair and beside the east
+  pins.
 
-Pins: received, window and reference on the west edge, cleaned output on the
-east edge, control on the north edge with ``clk`` and ``rst_n`` at its centre,
-and the scan ports on the south edge east of the macro row.
+The flow places every macro by script at these positions, and they are the
+same in runs 08 and 13:
 
-Power grid: M1 and M2 rails, M5 straps over the logic and over each macro to
-its M4 pins, M6 and M7 straps, and an M8/M9 mesh fed at the block's M9 pins.
-Each layer meets the next one up in its own straps, because stacked vias from
-M5 to M8 leave M6 pads taller than the deck allows. Signals route on M1 to
-M7. Static IR
-drop stays within 3% per rail with 2.5 mW per macro; the block aims at half,
-so that the node top can add its own drop.
+============== ============= ============= ================ ==============
+Pair           West macro    East macro    x, west macro    y (um)
+               (MY)          (R0)          and east (um)
+============== ============= ============= ================ ==============
+History        H0            H1            2.16, 38.88      2.16
+History        H2            H3            55.60, 92.32     2.16
+Working        W0            W1            109.04, 145.76   2.16
+Working        W2            W3            162.48, 199.20   2.16
+Coefficient    C0            C1            268.40, 305.12   75.84
+============== ============= ============= ================ ==============
 
-Clock tree: the core tree is rooted at the north-centre pin. The SRAM clock
-pins hang on the register tree, not on a separate macro tree. Flip-flops and
-clock buffers are LVT; SLVT is used only where repair needs it, capped at 25%
-of the cells.
+The macro row ends at x = 215.92 um. The coefficient pair stands on the M4
+track grid of its pins, in the core's north-east corner.
+
+Pins
+~~~~
+
+Received, window and reference pins are on the west edge, the cleaned
+output on the east edge, and the control port on the north edge, with
+``clk`` and ``rst_n`` within 5 um of its centre, where the core tree is
+rooted. The scan ports are on the south edge east of the macro row, beside
+the chain heads and tails. The integration notes, Pins, give the layers and
+positions.
+
+Power grid
+~~~~~~~~~~
+
+The grid runs from the M1 and M2 rails to a mesh on M8 and M9, which is fed
+at the block's M9 pins. Each layer meets the next one up in its own straps,
+because stacked vias from M5 to M8 left M6 pads taller than the deck's
+640 nm and V7 cuts without M7 enclosure.
+
+======== =================== ========== ============ ========== ============
+Layer    Use                 Width (um) Spacing (um) Pitch (um) Offset (um)
+======== =================== ========== ============ ========== ============
+M1, M2   rails on the rows   0.018                   0.54       0
+M5       straps              0.12       0.072        10.8       0.3
+M5       over each SRAM, to  0.12       0.072        2.16       1.08
+         its M4 pins
+M6       straps              0.288      0.096        10.8       1.0
+M7       straps              0.544      0.544        21.6       5.0
+M8       mesh                1.6        1.6          21.6       2.0
+M9       mesh, block pins    1.6        1.6          21.6       2.0
+======== =================== ========== ============ ========== ============
+
+The vias from M5 to M8 are cut at a pitch of 78 nm and those from M8 to M9
+at 114 nm, as the rule deck needs. The M2 rails meet M5 through stacked
+vias. Every pitch is a multiple of the 0.54 um pair of rows.
+
+Static IR drop must stay within 3% per rail. A chip top's drop adds to the
+block's, so the limit is shared, and the block aims at half of it, 1.5%
+(10.5 mV of 0.7 V). The requirements assume 2.5 mW per macro. Sign-off's
+power analysis took 2.89 mW per SRAM from the kit's typical model in run
+08, an estimate. The drop that the routed block measured, and what it
+leaves to the top, are in the integration notes, Power.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock gets a tree of its own from its pin, built by the stock tree
+builder with sink clustering on LVT buffers (BUFx4, BUFx8 and BUFx12f).
+The core tree is rooted at the ``clk`` pin at the north centre. Below it,
+the clock gates of the engine, of the canceller with the updater and of the
+history write path each root a tree of their own, beside the tree of the
+ungated registers. The control tree has the control port's clock gate and
+its ungated registers. In run 08 the clock gates sit two buffers below the
+``clk`` pin, and the trees have 5 to 6 levels of buffers for the engine and
+the ungated registers, 4 to 5 for the canceller and 2 to 3 for the history
+write path.
+
+The flow's own steps around the tree builder:
+
+* The SRAM clock pins come off their nets before the build, because the
+  builder would give the macros a tree of their own, clocked well before
+  the registers. Afterwards each SRAM hangs on the register tree through two
+  buffers of its own, which stand in for the last two levels, since the
+  pin's 25 fF would slow a whole leaf net.
+* The control tree is delayed at its root by delay buffers until the two
+  clocks meet at the crossing registers.
+* A port register that arrives early gets a buffer on its clock pin, so that
+  the port registers stay near the mean arrival from which the port budgets
+  count.
+* The tree's buffers and inverters are held against timing repair, because
+  repair swapped tree buffers to SLVT and moved whole branches.
+* Repair after the tree, at global route and in the ECO delays the clock of
+  register groups that miss setup where the paths that they launch have the
+  time (useful skew), and gives far clock sinks a BUFx6f three quarters of
+  the way from their leaf driver.
+
+The useful skew is deliberate, so the skew of the finished block is larger
+than that of the tree as built. In run 08 the tree as built had 53.7 ps of
+skew on ``core_clk`` at slow (365.1 to 418.8 ps). The flow's clock report
+on run 08's ECO database gives:
+
+.. table:: Clock arrival at the registers, run 08, ECO database (ps)
+
+   =========== ====== ========== ======= ================ ======= ================
+   Clock       Corner Registers  Mean    Range            Skew    Port registers
+                                                                  from the mean
+   =========== ====== ========== ======= ================ ======= ================
+   core_clk    slow   7,844      350.6   322.2 to 442.7   120.6   within 23.7
+   core_clk    fast   7,844      174.8   160.9 to 222.6   61.7    within 16.2
+   ctl_clk     slow   101        349.7   324.2 to 388.7   64.5    within 39.0
+   ctl_clk     fast   101        182.9   169.9 to 209.2   39.3    within 26.3
+   =========== ====== ========== ======= ================ ======= ================
+
+At slow the report takes the late arrival and at fast the early one. It
+counts from the clock port driven through the constraints' BUFx2 driving
+cell, so its figures are later than the insertion latency of the timing
+models in the integration notes, Clocks. At the crossing registers
+``core_clk`` arrives 13.5 ps before ``ctl_clk`` at slow and 14.5 ps before
+it at fast. In run 08 the tree held 1,953 clock buffers and inverters, with
+5 delay buffers on ``ctl_clk`` and 2 for early port registers, and repair
+added 83 useful skew buffers (25 after the tree, 48 at global route and 10
+in the ECO) and 6 for far clock sinks.
+
+Flip-flops and clock buffers are LVT. SLVT is used only where repair needs
+it, capped at 25% of the cells.
+
+Margins
+~~~~~~~
+
+The block is closed with these margins on top of the sign-off corners:
+
+================================ ============ ==========================================================
+Margin                           Value        Reason
+================================ ============ ==========================================================
+Setup uncertainty                30 ps        requirements, every clock and mode
+Hold uncertainty                 8 ps         requirements, every clock and mode
+On-chip variation                5% each way  requirements, a derate on every cell and wire in both modes
+SRAM cell delay                  10% each way the SRAM has a typical model only, so figures that rest
+                                              on it are estimates
+Setup at global route            15 ps        two standard deviations (7.8 ps) of the estimate against
+                                              the routed slack on run 08's worst register paths
+                                              (``runs/12-route-correlation.rst``)
+Setup and hold in the ECO        10 ps each   routing the block again moved hold by up to 8 ps against
+                                              the repaired figure
+Hold repair after the tree       10 ps        routing takes hold down, by 9.2 ps from global route to
+                                              the routed database in run 13
+Hold kept without a new route    5 ps at FF   most of what a flat top takes from hold inside the
+                                              block (the integration notes, Hold)
+Static IR drop                   1.5%         half of the 3% per rail, the rest left to the top
+================================ ============ ==========================================================
+
+Sign-off itself adds no margin beyond the uncertainty and the derates.
