@@ -153,6 +153,7 @@ FLOW_VIEW = $(FLOW_ORFS) FLOW_VARIANT=eco VIEWS_DIR=$(FLOW_VIEWS) run RUN_SCRIPT
 FLOW_VIEW_SESSIONS = mkdir -p $(FLOW_VIEWS) && cp $(FLOW_FINAL)/6_final.gds $(FLOW_VIEWS)/echo_canceller.gds && \
 	cp $(FLOW_FINAL)/6_final.v $(FLOW_VIEWS)/echo_canceller.v && \
 	$(FLOW_VIEW) VIEW=abstract RUN_LOG_NAME_STEM=7_views_abstract && \
+	$(FLOW_VIEW) VIEW=shift RUN_LOG_NAME_STEM=7_views_shift && \
 	$(FLOW_VIEW) VIEW=liberty VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_slow && \
 	$(FLOW_VIEW) VIEW=liberty VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_typical && \
 	$(FLOW_VIEW) VIEW=liberty VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_fast

@@ -33,6 +33,12 @@ if {$::env(VIEW) eq "abstract"} {
   source [file join $::env(FLOW_ROOT) constraints func.sdc]
   write_sdc -no_timestamp $views/$name.sdc
   puts "views: wrote $views/$name.sdc"
+} elseif {$::env(VIEW) eq "shift"} {
+  # Shift constraints, in a session of their own so that no functional constraint stays behind
+  read_spef $views/${name}_slow.spef
+  source [file join $::env(FLOW_ROOT) constraints shift.sdc]
+  write_sdc -no_timestamp $views/${name}_shift.sdc
+  puts "views: wrote $views/${name}_shift.sdc"
 } else {
   # Timing model of one corner
   # The port driver is left out, because write_timing_model counts it into every arc.
