@@ -30,6 +30,7 @@ View                             Content
 ``echo_canceller.v``             netlist with scan
 ``echo_canceller_CORNER.spef``   parasitics, one file per corner name
 ``echo_canceller.sdc``           the functional constraints that the block was closed to
+``echo_canceller_shift.sdc``     the shift-mode constraints, with the same reference pins
 ================================ ==============================================================
 
 Each Liberty file is written in an OpenROAD session of its own, with only
@@ -38,9 +39,6 @@ a fast model the slow corner's clock-to-output times. The models are
 written from the functional constraints with the driving cell taken off
 every input, the clock ports included, so that your own clock buffer is not
 counted twice. The Liberty files carry timing only, with no power data.
-
-The shift-mode constraints are not written as a view. Take them from
-``constraints/shift.sdc`` of the same commit.
 
 ``make views-check`` reads the views back as a top reads them, and fails on
 any item that does not hold:
@@ -310,6 +308,5 @@ Known limits
   (run 08).
 * The three SPEF files hold one extraction, made with the kit's rules for
   a single corner, so the parasitics do not vary by corner (run 08).
-* The shift-mode constraints are not written as a view (run 08).
 * Hold inside the block has +1.6 ps at FF, less than the 4 to 6 ps that a
   flat top takes from it (run 08, see Hold).
