@@ -94,6 +94,11 @@ export ECO_HOLD_MARGIN = 10
 # routed extraction is sign-off's within 0.1%; a repair still aims at the full margin.
 export ECO_HOLD_KEEP = 5
 
+# Trim
+# Setup margin of the threshold swap on the routed ECO database, in ps. Rerouting in the ECO moved setup by
+# up to 13 ps against the repaired figure in run 13.
+export TRIM_SETUP_MARGIN = 5
+
 # Views
 DRIVER_LIB_TYPICAL = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(DRIVER_LIB_TYPICAL) $(ADDITIONAL_LIBS)

@@ -109,7 +109,7 @@ FLOW_GRT_INPUTS = flow/global_route.tcl flow/wire_rc.tcl flow/global_route_repai
 FLOW_ROUTE_INPUTS = flow/supply_check.tcl flow/layer_rc.tcl
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl flow/final_timing.tcl flow/clock_report.tcl
 
-.PHONY: cts grt route final eco views signoff
+.PHONY: cts grt route final eco trim views signoff
 
 cts: place-done
 	$(call flow_stage,cts,place-done,$(FLOW_CTS_INPUTS),Clock tree|,$(FLOW_RESULTS)/4_cts.odb,SKIP_REPORT_METRICS=1 do-4_1_cts do-4_cts)
@@ -126,7 +126,7 @@ final: route
 # Timing ECO on the routed database
 # The ECO writes the fill stage of its own ORFS variant, and ORFS then writes that variant's final database and GDS,
 # which sign-off reads. With nothing to repair, the variant holds the routed database unchanged.
-FLOW_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/eco
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/echo_canceller/eco
 FLOW_ECO_INPUTS = flow/eco.tcl flow/timing_report.tcl flow/global_route.tcl flow/wire_rc.tcl flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc constraints/shift.sdc \
 	flow/clock_report.tcl flow/clock_repairs.tcl flow/slvt_cap.tcl flow/layer_rc.tcl flow/final_timing.tcl flow/port_buffers.tcl flow/supply_check.tcl
 FLOW_ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco
@@ -143,13 +143,28 @@ FLOW_ECO = $(FLOW_ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE=$(FLOW_ECO_ROUT
 	$(FLOW_ECO_ORFS) REPORT_MODE=shift run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_shift
 
 eco: final
-	$(call flow_stage,eco,final,$(FLOW_ECO_INPUTS),ECO|,$(FLOW_FINAL)/6_final.gds,,$(FLOW_ECO))
+	$(call flow_stage,eco,final,$(FLOW_ECO_INPUTS),ECO|,$(FLOW_ECO_RESULTS)/6_final.gds,,$(FLOW_ECO))
+
+# Threshold swap on the routed ECO database
+# Paths under the setup margin get SLVT twins of their LVT logic cells, which keep the footprint, so the
+# routing stays as it is. The stage writes the fill stage of its own ORFS variant, which sign-off reads.
+FLOW_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/trim
+FLOW_TRIM_INPUTS = flow/vt_swap.tcl flow/slvt_cap.tcl flow/timing_report.tcl flow/clock_report.tcl flow/flow.sdc flow/clock_tree.sdc \
+	constraints/func.sdc constraints/shift.sdc
+FLOW_TRIM_ORFS = $(FLOW_ORFS) FLOW_VARIANT=trim
+FLOW_TRIM = $(FLOW_TRIM_ORFS) TRIM_SOURCE=$(FLOW_ECO_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_trim && \
+	$(FLOW_TRIM_ORFS) do-6_report do-gds && \
+	$(FLOW_TRIM_ORFS) REPORT_MODE=func run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_func && \
+	$(FLOW_TRIM_ORFS) REPORT_MODE=shift run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_shift
+
+trim: eco
+	$(call flow_stage,trim,eco,$(FLOW_TRIM_INPUTS),Trim|,$(FLOW_FINAL)/6_final.gds,,$(FLOW_TRIM))
 
 # Hand-off views
 # Each Liberty corner is written in an openroad session of its own.
 FLOW_VIEWS = $(FLOW_WORK)/views
 FLOW_VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
-FLOW_VIEW = $(FLOW_ORFS) FLOW_VARIANT=eco VIEWS_DIR=$(FLOW_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
+FLOW_VIEW = $(FLOW_ORFS) FLOW_VARIANT=trim VIEWS_DIR=$(FLOW_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
 FLOW_VIEW_SESSIONS = mkdir -p $(FLOW_VIEWS) && cp $(FLOW_FINAL)/6_final.gds $(FLOW_VIEWS)/echo_canceller.gds && \
 	cp $(FLOW_FINAL)/6_final.v $(FLOW_VIEWS)/echo_canceller.v && \
 	$(FLOW_VIEW) VIEW=abstract RUN_LOG_NAME_STEM=7_views_abstract && \
@@ -158,8 +173,8 @@ FLOW_VIEW_SESSIONS = mkdir -p $(FLOW_VIEWS) && cp $(FLOW_FINAL)/6_final.gds $(FL
 	$(FLOW_VIEW) VIEW=liberty VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_typical && \
 	$(FLOW_VIEW) VIEW=liberty VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_fast
 
-views: eco
-	$(call flow_stage,views,eco,$(FLOW_VIEWS_INPUTS),Views|,$(FLOW_VIEWS)/echo_canceller_fast.lib,,$(FLOW_VIEW_SESSIONS))
+views: trim
+	$(call flow_stage,views,trim,$(FLOW_VIEWS_INPUTS),Views|,$(FLOW_VIEWS)/echo_canceller_fast.lib,,$(FLOW_VIEW_SESSIONS))
 
 # Full sign-off: every stage to GDS, the views, the sign-off command and the project's own checks
 # A failing step does not stop the later ones, so that one run shows every miss.

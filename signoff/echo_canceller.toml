@@ -3,10 +3,10 @@ design = "design.json"
 related_clocks = [["core_clk", "ctl_clk"]]
 
 # The final stage can be set to an earlier database while the flow is under way
-# The ECO writes the final database and GDS in an ORFS variant of its own, beside the base one.
+# The threshold swap after the ECO writes the final database and GDS in an ORFS variant of its own.
 [vars]
 results = "build/flow/results/asap7/echo_canceller/base"
-final = "../eco/6_final"
+final = "../trim/6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -1,0 +1,98 @@
+# Threshold swap on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(FLOW_ROOT) flow slvt_cap.tcl]
+set started [clock seconds]
+
+# Read the ECO database with its extraction in both corners
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TRIM_SOURCE)/6_final.odb
+set block [ord::get_db_block]
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TRIM_SOURCE)/6_final.spef
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+read_parasitics
+
+proc report_trim {step} {
+  report_slvt $step
+  puts [format "trim: %s, setup worst %.1f ps, total %.0f ps, hold worst %.1f ps, total %.0f ps" $step \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+}
+report_trim "routed ECO database"
+
+# Swap LVT logic cells on paths under the margin to their SLVT twins
+# An SLVT cell has its LVT twin's footprint and pins, so the wires stay as routed and only the GDS changes.
+# Flip-flops, clock cells and held cells keep their threshold, so the clock arrivals do not move.
+set margin [expr {$::env(TRIM_SETUP_MARGIN) * 1e-12}]
+set hold_keep [expr {$::env(ECO_HOLD_KEEP) * 1e-12}]
+set swapped {}
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+  set chosen {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_full_name [get_cells -of_objects $pin]} name]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $chosen $name]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $master] || [[$inst getMaster] isSequential] ||
+          [regexp {^(ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+      if {$twin ne "NULL"} {
+        dict set chosen [$inst getName] [list $inst $master $twin]
+      }
+    }
+  }
+  if {[llength $paths] == 0 || [dict size $chosen] == 0} {
+    break
+  }
+
+  # Keep each swap that leaves hold at its keep threshold
+  set kept 0
+  foreach {name entry} $chosen {
+    lassign $entry inst master twin
+    set before [sta::worst_slack_cmd min]
+    $inst swapMaster $twin
+    set after [sta::worst_slack_cmd min]
+    if {$after < $hold_keep && $after < $before} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    } else {
+      dict set swapped $name $master
+      incr kept
+    }
+  }
+  report_trim [format "round %d, %d paths under %.0f ps, %d cells to SLVT" $round [llength $paths] \
+    [expr {$margin * 1e12}] $kept]
+  if {$kept == 0} {
+    break
+  }
+}
+puts "trim: [dict size $swapped] cells to SLVT [lrange [dict keys $swapped] 0 9]"
+if {[sta::worst_slack_cmd max] < 0} {
+  puts "trim: setup still misses after the swaps"
+}
+
+# Hold the share of SLVT cells within the cap
+lassign [slvt_count] slvt cells
+if {100.0 * $slvt / $cells > $::env(SLVT_SHARE_LIMIT)} {
+  utl::error FLW 161 "the swaps took SLVT to $slvt of $cells cells, over $::env(SLVT_SHARE_LIMIT)%"
+}
+
+# Write the database for the final report and GDS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts [format "trim: the stage took %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
