@@ -6,7 +6,9 @@ who had no part in it and were given only the requirements and the plan. Each
 finding below comes with the concrete case that fails, its severity, the fix
 taken into the specification (or the reason for none), and the test or run
 that covers it. Findings R1 to R16 come from the first review of the plan, and
-R17 to R21 from a second reading of the plan against the requirements. Bench
+R17 to R21 from a second reading of the plan against the requirements.
+R22 to R28 come from run 08, the first sign-off of the whole flow, and changed
+the design or the flow after freeze. Bench
 runs are named by their ``+test`` argument; model tests by their file in
 ``model/``.
 
@@ -179,3 +181,56 @@ runs are named by their ``+test`` argument; model tests by their file in
      - The edge length is captured when a window's first transform starts,
        and step and freeze at the first subcarrier of each burst.
      - ``axi``
+   * - R22
+     - A block port drives a macro pin through logic. ``rst_n`` gated the
+       coefficient write enable and, through the address mux, the address of
+       both coefficient SRAMs, with half a period of input delay, a wire
+       across the die and three hold buffers: setup -5.1 ps at SS.
+     - serious
+     - The canceller decides its SRAM cycles from the registered reset. A
+       write in its SRAM cycle at the first edge of a core reset is made and
+       answers OKAY; the interface document gives the cycles.
+     - ``resetaccess``, ``make port-paths``, run 13
+       (``runs/09-reset-to-sram.rst``)
+   * - R23
+     - ``scan_en`` reaches 7,949 pins and was left to the flow's last slew
+       repair: 0.351 ns at FF against the 0.32 ns limit after routing.
+     - serious
+     - A buffer tree by region, built at the start of the clock tree stage,
+       held dont_touch, with a stop if any pin is over 90% of the limit.
+     - run 13 electrical (``runs/11-scan-enable-tree.rst``)
+   * - R24
+     - The ECO repaired slew and hold on wire load models (EST-0027), so slew
+       repair found nothing and 269 hold buffers were sized without wires.
+     - serious
+     - The ECO estimates from a global route and reads the extraction over
+       it, and stops on any wire-load fallback.
+     - failing copy and run 13 (``runs/12-route-correlation.rst``)
+   * - R25
+     - Global route read setup 38 ps better than routed. The platform's wire
+       values are pessimistic on most nets, and a 218 um SRAM read net with
+       its extracted coupling at the far end read twice its estimate.
+     - moderate
+     - Fitted wire values for global route and the ECO, a 15 ps setup margin
+       there, and no net over 150 um unbuffered after placement.
+     - ``make rc-compare``, run 13 (``runs/12-route-correlation.rst``)
+   * - R26
+     - The floorplan sized the core from the synthesized area on every run,
+       so any netlist change after freeze moved the outline.
+     - moderate
+     - The die and core are fixed values in the flow's settings, and the
+       floorplan check fails on any other die.
+     - ``make check-floorplan-fails`` (``outline/frozen``)
+   * - R27
+     - Hold was +1.6 ps at FF, and a top that times six instances reads hold
+       inside a block 4 to 6 ps worse than the block alone.
+     - moderate
+     - The ECO repairs hold to a 10 ps margin on the routed parasitics.
+     - run 13 (``runs/13-closure-signoff.rst``)
+   * - R28
+     - Three mutant survivors changed what the block does without changing a
+       port: extra SRAM reads and prefetch entries, extra register loads.
+     - minor
+     - The bench judges every working SRAM read against the Memories section
+       of the specification.
+     - mutants check (``runs/10-mutant-survivors.rst``)
