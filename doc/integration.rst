@@ -10,10 +10,10 @@ figures here are in the specification, Floorplan and clocking.
 
 Every figure below names the run that made it. The hand-off views come from
 the run that the README names, together with its sign-off state. The
-figures here are those of run 08 (RTL b20ddad,
-``runs/08-signoff-after-eco.rst``), which did not pass sign-off. When you
-take views from a later run, read its own figures from ``make views-check``
-and its run record.
+figures here are those of run 13 (RTL 964ea4b,
+``runs/13-closure-signoff.rst``) unless another run is named. When you take
+views from a later run, read its own figures from ``make views-check`` and its
+run record.
 
 Views
 -----
@@ -61,10 +61,10 @@ any item that does not hold:
 a pin moved into the die, a setup arc over budget, a renamed top cell, an
 emptied via) and expects each to fail with its own message.
 
-On run 08's views the check fails on two items. The SRAM cell has no
-geometry (see Known limits), and the setup of ``rst_n`` at slow misses its
-budget. The RTL of commit 964ea4b removes the path behind that miss
-(``runs/09-reset-to-sram.rst``), so its figure is not quoted here.
+On run 13's views the check fails on one item: the SRAM cell has no geometry
+(see Known limits). On run 08's views the setup of ``rst_n`` at slow also
+missed its budget; the RTL of commit 964ea4b removed the path behind it
+(``runs/09-reset-to-sram.rst``).
 
 Clocks
 ------
@@ -79,22 +79,22 @@ The timing models give the insertion latency of each clock as a minimum and
 a maximum clock tree path, from an ideal edge at the pin to the earliest and
 the latest register.
 
-.. table:: Insertion latency in the timing models, run 08 (ps)
+.. table:: Insertion latency in the timing models, run 13 (ps)
 
    ============ ================= ================= =================
    Clock pin    Slow              Typical           Fast
                 0.63 V, 100 C     0.70 V, 25 C      0.77 V, 0 C
    ============ ================= ================= =================
-   ``clk``      245.0 to 371.3    186.0 to 278.4    152.0 to 224.5
-   ``ctl_clk``  292.4 to 363.8    218.7 to 275.0    176.2 to 223.6
+   ``clk``      247.1 to 326.7    187.9 to 249.3    153.8 to 204.7
+   ``ctl_clk``  310.2 to 379.7    230.6 to 286.2    184.3 to 231.8
    ============ ================= ================= =================
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the earliest or the latest. The views' SDC names, for
 each clock, the register whose arrival lies nearest that mean at every
-corner, as the reference pin of each input and output delay. In run 08 these
-are ``u_transform_engine.g_unit[0].partial_imag[0][254]$_DFF_P_/CLK`` for
-``core_clk`` and ``u_control_port.axi_rdata[11]$_SDFFE_PN0P_/CLK`` for
+corner, as the reference pin of each input and output delay. In run 13 these
+are ``u_transform_engine.g_unit[0].edge_product[82]$_DFF_P_/CLK`` for
+``core_clk`` and ``u_control_port.coef_wdata[6]$_DFFE_PP_/CLK`` for
 ``ctl_clk``. The timing models do not carry the mean, so you must balance
 each instance as follows:
 
@@ -106,7 +106,7 @@ each instance as follows:
 3. Check the result with the timing models at every corner. If you time
    with the models alone, launch the neighbours' clocks at the maximum for
    setup and at the minimum for hold, as the views check does. The margins
-   of run 08 in that pairing are under Port timing.
+   of run 13 in that pairing are under Port timing.
 
 The flow's own clock reports give the mean arrival at slow and fast (the
 specification, Clock tree). They are measured from a port driven through
@@ -135,22 +135,25 @@ The budget is the delay outside the block, counted from the mean register
 clock. Inside, the block has the period less the budget and the setup
 uncertainty. In shift mode every port has 3 ns of input or output delay.
 
-.. table:: Views check on run 08's timing models (ps)
+.. table:: Views check on run 13's timing models (ps)
 
    ============================ ============================== ======== ======== ========
    Ports                        Check                          Slow     Typical  Fast
    ============================ ============================== ======== ======== ========
-   ``rx_*``, ``window_*``       setup, used of 506.6           379.2    276.1    222.3
-   ``rx_*``, ``window_*``       setup slack                    127.4    230.4    284.3
-   ``rx_*``, ``window_*``       hold slack                     36.9     19.5     8.0
-   ``ref_valid``, ``ref_data``  setup, used of 411.6           374.2    264.1    204.2
-   ``ref_valid``, ``ref_data``  setup slack                    37.3     147.5    207.4
-   ``ref_valid``, ``ref_data``  hold slack                     41.3     26.8     16.1
-   ``axi_*`` inputs             setup slack                    296.3    469.3    560.7
-   ``axi_*`` inputs             hold slack                     34.0     25.1     14.4
-   ``clean_*``                  clock to output, of 556.6      251.9    172.3    129.3
-   ``ref_ready``                clock to output, of 411.6      182.1    125.9    94.5
-   ``axi_*`` outputs            clock to output, of 943.1      206.9    139.8    101.1
+   ``rx_*``, ``window_*``       setup, used of 506.6           303.8    211.1    163.7
+   ``rx_*``, ``window_*``       setup slack                    202.7    295.5    342.9
+   ``rx_*``, ``window_*``       hold slack                     44.6     25.5     13.6
+   ``ref_valid``, ``ref_data``  setup, used of 411.6           323.5    230.3    180.1
+   ``ref_valid``, ``ref_data``  setup slack                    88.0     181.2    231.5
+   ``ref_valid``, ``ref_data``  hold slack                     38.5     23.7     14.5
+   ``rst_n``                    setup, used of 458.3           365.1    287.8    248.1
+   ``rst_n``                    hold slack                     35.2     29.3     20.7
+   ``axi_*`` inputs             setup slack                    287.3    449.7    540.6
+   ``axi_*`` inputs             hold slack                     28.6     22.0     13.6
+   ``ctl_rst_n``                hold slack                     47.0     30.8     19.9
+   ``clean_*``                  clock to output, of 556.6      232.2    157.6    119.9
+   ``ref_ready``                clock to output, of 411.6      184.2    127.1    95.4
+   ``axi_*`` outputs            clock to output, of 943.1      166.7    116.8    88.8
    ============================ ============================== ======== ======== ========
 
 "Used" is the time that the block takes inside, from the pin to the register
@@ -159,15 +162,16 @@ or from the clock to the pin, against what the budget leaves it.
 Hold
 ----
 
-Hold at the ports is met at every corner in run 08. The least slack is at
-fast, with 8.0 ps on ``rx_*`` and ``window_*``, 14.4 ps on the control
-inputs and 16.1 ps on the reference, each input changing at the block's
+Hold at the ports is met at every corner in run 13. The least slack is at
+fast, with 13.6 ps on ``rx_*``, ``window_*`` and the control inputs, and
+14.5 ps on the reference, each input changing at the block's
 earliest register clock (table above).
 
-Inside the block, hold is met with +1.6 ps at FF (run 08, sign-off, both
-modes). Flat timing of ASAP7 blocks of this size has read hold inside a
+Inside the block, hold is met with +4.5 ps at FF (run 13, sign-off, both
+modes), on the path from the canceller's access state into coefficient SRAM
+0's enable. Flat timing of ASAP7 blocks of this size has read hold inside a
 block 4 to 6 ps worse than the block alone. No run of this block measures that
-loss, so treat it as a planning figure. Run 08's margin would then read -2.4 to -4.4 ps,
+loss, so treat it as a planning figure. Run 13's margin would then read -0.5 to -1.5 ps,
 which the top cannot repair inside a hard block. The flow now keeps a routed
 database without routing it again only when hold at FF reaches a keep
 threshold, and otherwise repairs it to a larger margin (the specification,
@@ -277,16 +281,16 @@ sign-off workload at TT, the block drops:
 ========= ============= =============== =====================================
 Rail      Block drop    Share of 0.7 V  Left to the top of the 3% (21.0 mV)
 ========= ============= =============== =====================================
-VDD       8.26 mV       1.18%           12.74 mV (1.82%)
-VSS       7.80 mV       1.11%           13.20 mV (1.89%)
+VDD       8.33 mV       1.19%           12.67 mV (1.81%)
+VSS       7.88 mV       1.13%           13.12 mV (1.87%)
 ========= ============= =============== =====================================
 
-These are run 08's figures. The worst drop lies at the north edge between
-the two coefficient SRAMs. Budget your grid to the other half at each
+These are run 13's figures. The worst drop lies at the north edge, at the
+clock buffer of coefficient SRAM 1. Budget your grid to the other half at each
 instance's pins, so that a later run of the block may use its full half.
 
-One instance takes 71.4 mW at TT on the sign-off workload (run 08), about
-102 mA at 0.7 V, so six instances take 428 mW. The SRAMs' share comes from
+One instance takes 71.3 mW at TT on the sign-off workload (run 13), 54.0 mW
+of it in the SRAMs, about 102 mA at 0.7 V, so six instances take 428 mW. The SRAMs' share comes from
 the kit's typical-only SRAM model, so the figure is an estimate.
 
 Known limits
@@ -294,19 +298,19 @@ Known limits
 
 * The kit has no layout of ``fakeram_256x128``, so its cell in the GDS is
   empty at all ten placements, and the views check fails on it. Replace the
-  cell with the SRAM's layout, or accept an empty reference (run 08).
+  cell with the SRAM's layout, or accept an empty reference (run 13).
 * The SRAM has a typical timing model only, derated by 10% each way in
   every mode. Its read and write paths, the power and the IR drop are
-  therefore estimates (run 08).
+  therefore estimates (run 13).
 * The LEF obstructs M1 to M9 over the whole die, with the M9 supply pins
   inside the obstruction. Connect on M9 directly over the pins. You cannot
-  route over the block on any layer, M8 and M9 included (run 08).
+  route over the block on any layer, M8 and M9 included (run 13).
 * The timing models are written without a driving cell on the clock ports,
   so their insertion latency is lower than the flow's clock reports. They
   give the earliest and the latest register, not the mean, so balance to
   the reference register with the netlist and SPEF, as under Clocks
-  (run 08).
+  (run 13).
 * The three SPEF files hold one extraction, made with the kit's rules for
-  a single corner, so the parasitics do not vary by corner (run 08).
-* Hold inside the block has +1.6 ps at FF, less than the 4 to 6 ps that a
-  flat top takes from it (run 08, see Hold).
+  a single corner, so the parasitics do not vary by corner (run 13).
+* Hold inside the block has +4.5 ps at FF, less than the 4 to 6 ps that a
+  flat top may take from it (run 13, see Hold).

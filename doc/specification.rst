@@ -600,6 +600,7 @@ Database                           Utilization  Source
 Floorplan, RTL b20ddad             48.08%       run 08, floorplan
 Floorplan, RTL 964ea4b             48.17%       run 13, floorplan
 Routed ECO database, RTL b20ddad   49.5%        run 08, sign-off
+Final database, RTL 964ea4b        49.6%        run 13, sign-off
 ================================== ============ ======================
 
 Two macro heights (168 um) exceed the core height, so no two macros share an
@@ -727,31 +728,31 @@ The flow's own steps around the tree builder:
   the way from their leaf driver.
 
 The useful skew is deliberate, so the skew of the finished block is larger
-than that of the tree as built. In run 08 the tree as built had 53.7 ps of
-skew on ``core_clk`` at slow (365.1 to 418.8 ps). The flow's clock report
-on run 08's ECO database gives:
+than that of the tree as built. In run 13 the tree as built had 55.8 ps of
+skew on ``core_clk`` at slow (371.7 to 427.5 ps). The flow's clock report
+on run 13's ECO database, which the threshold swap leaves unchanged, gives:
 
-.. table:: Clock arrival at the registers, run 08, ECO database (ps)
+.. table:: Clock arrival at the registers, run 13, ECO database (ps)
 
    =========== ====== ========== ======= ================ ======= ================
    Clock       Corner Registers  Mean    Range            Skew    Port registers
                                                                   from the mean
    =========== ====== ========== ======= ================ ======= ================
-   core_clk    slow   7,844      350.6   322.2 to 442.7   120.6   within 23.7
-   core_clk    fast   7,844      174.8   160.9 to 222.6   61.7    within 16.2
-   ctl_clk     slow   101        349.7   324.2 to 388.7   64.5    within 39.0
-   ctl_clk     fast   101        182.9   169.9 to 209.2   39.3    within 26.3
+   core_clk    slow   7,844      348.4   324.3 to 396.7   72.5    within 33.6
+   core_clk    fast   7,844      174.0   162.5 to 202.1   39.6    within 22.3
+   ctl_clk     slow   101        370.7   342.9 to 405.1   62.2    within 34.4
+   ctl_clk     fast   101        193.1   177.4 to 216.9   39.4    within 23.8
    =========== ====== ========== ======= ================ ======= ================
 
 At slow the report takes the late arrival and at fast the early one. It
 counts from the clock port driven through the constraints' BUFx2 driving
 cell, so its figures are later than the insertion latency of the timing
 models in the integration notes, Clocks. At the crossing registers
-``core_clk`` arrives 13.5 ps before ``ctl_clk`` at slow and 14.5 ps before
-it at fast. In run 08 the tree held 1,953 clock buffers and inverters, with
-5 delay buffers on ``ctl_clk`` and 2 for early port registers, and repair
-added 83 useful skew buffers (25 after the tree, 48 at global route and 10
-in the ECO) and 6 for far clock sinks.
+``core_clk`` arrives 31.5 ps before ``ctl_clk`` at slow and 22.4 ps before
+it at fast. In run 13 the tree held 1,933 clock buffers and inverters, with
+6 delay buffers on ``ctl_clk`` and 2 for early port registers, and repair
+added 65 useful skew buffers (1 after the tree, 63 at global route and 1 in
+the ECO) and 10 for far clock sinks.
 
 Flip-flops and clock buffers are LVT. SLVT is used only where repair needs
 it, capped at 25% of the cells.
