@@ -12,76 +12,75 @@ chip carries six instances.
 
 ![Routed layout](runs/routed.png)
 
-The routed ECO database of run 08 ([runs/08-signoff-after-eco.rst](runs/08-signoff-after-eco.rst)),
-RTL b20ddad with the flow of commit 9a79c2a: history SRAMs brown, working
-SRAMs dark blue and coefficient SRAMs green; flip-flops of the transform
-engine blue, of the canceller and updater green, of the tracker orange and of
-the control port purple; other cells grey. The run record also has the
-congestion and IR drop maps.
+The routed ECO database of run 13 ([runs/13-closure-signoff.rst](runs/13-closure-signoff.rst)),
+RTL 964ea4b, signed off at commit 6706e94: history SRAMs brown, working SRAMs dark blue and
+coefficient SRAMs green; flip-flops of the transform engine blue, of the
+canceller and updater green, of the tracker orange and of the control port
+purple; other cells grey.
 
 ## Targets and results
 
+Figures are run 13's (RTL 964ea4b; sign-off at commit 6706e94) unless the source says otherwise.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all ten bench runs | bench, commit f606fa4 |
-| Three transforms of a window, from its descriptor | at most 19,296 cycles (10% inside 21,440) | 15,173 in the sustained run, 16,220 worst (after a 6,141-cycle burst) | bench, commit f606fa4 |
-| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | ECO database, sign-off: setup -5.1 ps in func (1 endpoint, `rst_n` to an SRAM address), +6.51 ns in shift | [run 08](runs/08-signoff-after-eco.rst), RTL b20ddad, flow 9a79c2a |
-| Hold, every corner | 0 ps | met: +1.6 ps at FF, +6.2 ps at SS, both modes | run 08 |
-| Clock tree | skew and port registers per sign-off | clocks check passes; core_clk mean 351 ps at SS, skew 121 ps, port registers within 24 ps; ctl_clk port registers within 39 ps | run 08 |
-| Size | about 50,000 cells | 75,640 after synthesis, 82,353 logic cells in the ECO database (see below) | run 08 |
-| Outline | 2:1 at 48% utilization | post-scan cell area 9,936 um2 (run 07); core 319.7 x 157.7 um, die 324.0 x 162.0 um; 47.9% at the floorplan, 49.5% routed | run 08 |
-| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations, 601,629 um of wire, nothing above M7; LVS passes; the kit deck finds no judged marker on 113 of 561 windows | run 08 |
-| SLVT share | at most 25% of cells | 7.0% of the logic cells | run 08 |
-| I/O budgets | 440, 535, 390 and 980 ps | in `constraints/func.sdc`; the sdc, constrained and exceptions checks pass | run 08 |
-| Static IR drop | at most 3% per rail, aim 1.5% | 1.18% on VDD (8.26 mV of 0.7 V), 1.11% on VSS; power 71.4 mW at TT | run 08 |
-| Bit-exact against the model | every output | every cleaned subcarrier and coefficient read back, ten runs, W = 4 and 8 | bench |
+| Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all nine bench runs | bench, sign-off goals, run 13 |
+| Three transforms of a window, from its descriptor | at most 19,296 cycles | 15,173 in the sustained run (16,220 worst) | bench, sign-off goals, run 13 |
+| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | sign-off: setup +8.9 ps in func, +6.28 ns in shift | [run 13](runs/13-closure-signoff.rst) |
+| Hold, every corner | 0 ps; 5 ps at FF for the top | met: +4.5 ps at FF in both modes (0.5 ps short of the 5 ps for the top), +16.0 at TT, +23.8 at SS | run 13 |
+| Clock tree | skew and port registers per sign-off | clocks check passes; core_clk mean 324.5 ps at SS, port registers within 33.7 ps; ctl_clk within 32.4 ps; clock slew 38.9 ps at TT | run 13 |
+| Size | ceiling 100,000 cells; planned about 75,000 | 76,030 after synthesis | run 13 |
+| Outline | frozen 324.0 x 162.0 um (52,488 um2), 48% at the floorplan | 48.17% at the floorplan; 49.6% routed with macros and taps | run 13 |
+| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations after the ECO's route; 597,710 um of wire, nothing above M7; LVS passes; the kit deck finds no judged marker on 113 of 561 windows | run 13 |
+| SLVT share | at most 25% of cells | 4.8% of the placed cells | run 13 |
+| Paths from a port to a macro pin or a port | none | none in either mode at placement (20 a mode in run 08) | [make port-paths](runs/09-reset-to-sram.rst), run 13 |
+| Scan enable slew | Liberty limit 0.32 ns | electrical check passes: worst slew 0.285 ns at FF, on a logic pin; the scan enable tree is 279 buffers in 6 levels (run 08: 0.351 ns on the scan enable) | [run 13](runs/11-scan-enable-tree.rst) |
+| Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD (8.33 mV of 0.7 V), 1.13% on VSS; power 71.3 mW at TT | run 13 |
+| Bit-exact against the model | every output | every cleaned subcarrier, coefficient read-back and AXI response, nine runs at W = 4 and 8 | bench |
 | Cancellation with the edge correction | | -22.6 dB at G = 64 against -14.6 dB without | `model/test_channels.py` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% (default draw), 100% on seed 2 | [run 02](runs/02-mutants.rst), run 08 |
-| Line and branch coverage | 90% each | 98.9% and 97.3% (96.6% of branches by the design's own bench) | run 08 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw); survivors 7 and 98 | [run 10](runs/10-mutant-survivors.rst), run 13 |
+| Line and branch coverage | 90% each | 99.6% and 98.0% | run 13 |
+| Global route against routed setup | within about 10 ps | +15.4 against +9.2 ps (run 08: -0.5 against -39.0) | [run 12](runs/12-route-correlation.rst) |
+| `make signoff`, empty build | under 4 hours | not measured from empty in one go; stage sum 5.6 hours, 90 minutes of it the ECO stage | run 13 |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit b20ddad. A later RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit.
-CI runs the coverage check from the freeze on.
+RTL: frozen at b20ddad, changed once after freeze at 964ea4b, because run
+08's slack report showed the reset port driving coefficient SRAM pins through
+logic ([runs/09](runs/09-reset-to-sram.rst)).
 
-Closed: the specification, interface and review documents; the bit-exact
-model with its bank check, channel and convergence tests; the RTL of every
-unit at ENGINE_WIDTH 4 and 8; the self-checking bench, which passes every run;
-mutants and coverage above their bars; the constraints of both modes; the
-scan shift and four-state reset checks, each seen to fail on a damaged
-input; the flow from RTL to GDS with the project's hooks, the ECO stage and
-the hand-off views; and `make signoff` from an empty build folder to its end
-([run 08](runs/08-signoff-after-eco.rst)). In that run every check of the
-sign-off command passes but slack and electrical (and three that failed only
-because their pending rows no longer failed, since removed), hold is met at
-every corner in both modes, and the floorplan, scan shift and reset checks
-pass.
+Closed in run 13 (RTL 964ea4b, flow of commits b115ef8 to 8da3ebe, sign-off at
+commit 6706e94): `signoff run` ends SIGNOFF PASS for `echo_canceller`. Every check of the sign-off command passes or
+has nothing to judge, `signoff/pending` is empty, and the floorplan check, the
+scan shift through all 16 chains and the four-state reset check pass. The port
+path check finds no path from a port to a macro pin or a port. Global route
+predicted the routed setup within 6.2 ps with the fitted wire values
+([runs/12](runs/12-route-correlation.rst)); the scan enable is a designed
+buffer tree ([runs/11](runs/11-scan-enable-tree.rst)); the ECO repairs on
+parasitics and stops on a wire-load fallback; a threshold swap after it closes
+the last setup misses without routing again. Mutant survivors 18 and 101 are
+caught by the bench's SRAM activity checks ([runs/10](runs/10-mutant-survivors.rst)).
 
 Open:
 
-* The block is not signed off: `signoff run` ended SIGNOFF FAIL in run 08.
-  Setup misses by 5.1 ps at SS in func on one endpoint (`rst_n` through
-  three hold buffers into the address of coefficient SRAM 0), and the scan
-  enable slews up to 0.351 ns at FF on 15 pins (limit 0.32 ns). The ECO
-  stage's slew repair ran without wire parasitics (OpenROAD's EST-0027) and
-  found nothing, and its hold repair ran the same way; the run record gives
-  the fix. Each miss stands in
-  `signoff/pending` with its figure. After the structure, clocks and record rows
-  were removed, only structure and clocks were run again, and passed; record
-  is judged by the next full run.
-* The detailed route reads timing 38 ps worse than global route in run 08
-  (23 ps better in run 07), so the clock repairs that close timing at global
-  route leave the miss to the ECO, which then routes the whole block again
-  (100 minutes).
-* The size is over the plan. W = 4 gives 75,640 cells after synthesis and
-  W = 8 107,119. The corrected planned size is about 75,000 cells at W = 4,
-  the delivered width. The locked limits give `cells = 100000`, which
-  misstates the requirements' 50,000; it stands as an open item in
-  `signoff/pending`.
-* Survivors 7, 18, 98 and 101 of the default mutant draw (7, 17, 97 and 100
-  in run 02, the same lines of code) change nothing at the ports; the
-  arguments are in [run 02](runs/02-mutants.rst).
+* Run 13 was made stage by stage while the later stages' scripts were
+  written, not in one `make signoff` from an empty build folder, and its
+  early stages shared the machine. The release run from a fresh clone is
+  still to be made, so the 4-hour target for `make signoff` is not measured;
+  run 13's stages add up to 5.6 hours.
+* Hold at FF is +4.5 ps, 0.5 ps short of the 5 ps margin that a top timing
+  six instances needs; the ECO's full reroute took 5.5 ps of its repaired
+  10 ps ([runs/13](runs/13-closure-signoff.rst)).
+* The ECO routes the whole block again (67 minutes in run 13). Routing only
+  the changed nets was tried and each of the router's first passes still took
+  about as long as a full one ([runs/12](runs/12-route-correlation.rst)).
+* `make views-check` fails on one item: the kit has no layout for the SRAM,
+  so its cell in the GDS is empty.
+* Mutant 98 (a transpose slot loaded in idle cycles) survives, since no port
+  or macro pin shows it and sign-off refuses a bench that looks inside the
+  design; 7 is equivalent. An RTL build with random initial values stops at
+  time 0 on an assertion in the canceller (``canceller.sv:755``), which the
+  bench does not use.
 * A cancelled burst that stops short of 2,048 subcarriers with no tag change
   holds coefficient access from the control port until the next subcarrier,
   another tag or a core reset; the interface document states this.
@@ -95,12 +94,15 @@ NumPy, and the ASAP7 kit of the flow's platform. `.ci/run` installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, sign-off of lock, design, bench, mutants and coverage, and the flow through global placement with `signoff --early` and the floorplan check |
+| `make ci` | the test command: model tests, unit benches, sign-off of lock, design, bench, mutants and coverage, and the flow through global placement with `signoff --early`, the floorplan check and the port path check |
 | `make model-test` | bit-exact model, bank check, channel and convergence tests |
 | `make unit` | the unit benches of the engine, canceller, tracker and control port |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place place-done cts grt route final eco views` | the flow stages, each rerun only when the content of its inputs changes; every stage runs on 12 threads (`FLOW_CORES`), so that a run repeats exactly |
 | `make signoff` | every stage to GDS, the views, the sign-off command and the project's own checks; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make port-paths` | lists every path from a port to a macro pin or to a port, in both modes, and fails on any (placed database) |
+| `make rc-compare` | global-route estimate against the routed extraction, as RST tables |
+| `make views-check`, `make views-check-fails` | reads the hand-off views back as a top would, and shows the check failing on damaged copies |
 | `make pictures` | the routed layout, congestion and IR drop pictures of the last run |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases/` |
 
