@@ -79,6 +79,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route_repair.tcl
 # With the wire values of flow/wire_rc.tcl, the global route slack of run 08's worst register paths was within
 # 1.3 ps of the routed slack on average, with a standard deviation of 7.8 ps, and the margin covers two of them.
 export GRT_SETUP_MARGIN = 15
+# Hold margins of the repair at global route, in ps, at flip-flops and at SRAM inputs. On run 13's databases
+# the routed extraction read hold at FF lower than the global route estimate by 0.3 ps on average at
+# flip-flops (worst 11.3 ps, 51 of 9,300 endpoints by more than 5 ps) and by 2.6 ps at SRAM inputs (worst
+# 14.0 ps); each margin is the 5 ps that the top needs, plus that worst loss and about 2 ps.
+export GRT_HOLD_MARGIN = 18
+export GRT_SRAM_HOLD_MARGIN = 24
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
@@ -87,9 +93,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_timing.tcl
 
 # ECO
-# The ECO routes the whole block again, which moved hold by up to 8 ps against the repaired figure.
+# The ECO routes the whole block again, which moved hold by up to 8 ps against the repaired figure, and took
+# 5.5 ps of the worst hold in run 13.
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 15
 # The routed database is kept without a reroute where hold has the 5 ps that the top needs at FF, since the
 # routed extraction is sign-off's within 0.1%; a repair still aims at the full margin.
 export ECO_HOLD_KEEP = 5

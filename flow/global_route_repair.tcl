@@ -16,7 +16,8 @@ proc reroute_changed {} {
   global_route -start_incremental
 }
 set setup_margin $::env(GRT_SETUP_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(GRT_HOLD_MARGIN)
+set sram_hold_margin $::env(GRT_SRAM_HOLD_MARGIN)
 estimate_parasitics -global_routing
 puts [format "timing: global route before the clock repairs, setup worst %.1f ps, total %.0f ps, hold worst %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
@@ -37,13 +38,40 @@ repair_design -slew_margin 20 -cap_margin 5
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_gate_cloning -sequence sizeup
 }
+# The SRAM inputs get the larger margin through a hold uncertainty on the SRAM clock pins, taken off after
+# the repair. A pin's uncertainty replaces its clock's, so the clock's is measured first at the SRAM inputs
+# and the difference of the margins is added to it. Hold repair keeps the setup margin, so that the routed
+# database keeps setup.
+set sram_cells [get_cells -filter "ref_name == fakeram_256x128"]
+set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name == clk"]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input && name != clk"]
+if {[llength $sram_clock_pins] != 10} {
+  utl::error FLW 160 "found [llength $sram_clock_pins] SRAM clock pins, expected 10"
+}
+proc sram_hold_slack {inputs} {
+  set path [lindex [find_timing_paths -path_delay min -to $inputs -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+set slack_with_clock [sram_hold_slack $sram_inputs]
+set_clock_uncertainty -hold 0 $sram_clock_pins
+set clock_uncertainty [expr {[sram_hold_slack $sram_inputs] - $slack_with_clock}]
+set_clock_uncertainty -hold [expr {$clock_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
+set extra [expr {$slack_with_clock - [sram_hold_slack $sram_inputs]}]
+if {abs($extra - ($sram_hold_margin - $hold_margin)) > 0.01} {
+  utl::error FLW 161 "the SRAM inputs' hold slack moved by $extra ps, not by [expr {$sram_hold_margin - $hold_margin}]"
+}
+puts [format "timing: SRAM inputs' hold uncertainty %.1f ps, %.1f ps over their clock's" \
+  [expr {$clock_uncertainty + $extra}] $extra]
 if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
   set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $slvt_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   unset_dont_use $slvt_cells
   set_dont_use $::env(DONT_USE_CELLS)
 }
+puts [format "timing: hold repair at global route, worst %.1f ps with %.0f ps more at the SRAM inputs" \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {$sram_hold_margin - $hold_margin}]]
+unset_clock_uncertainty -hold $sram_clock_pins
 
 # Bring the SLVT share within the cap after the repairs, legalize and route the changed nets
 cap_slvt $::env(SLVT_SHARE_LIMIT)
