@@ -233,4 +233,4 @@ rc-compare:
 	@$(RC_COMPARE_RUN) RC_COMPARE_STAGE=routed RUN_LOG_NAME_STEM=routed | grep --line-buffered -E '^rc-compare|ERROR|^Error'
 	@echo "rc-compare: timing the global route, log in $(RC_COMPARE_OUT)/global_route.log"
 	@$(RC_COMPARE_RUN) RC_COMPARE_STAGE=global_route RUN_LOG_NAME_STEM=global_route | grep --line-buffered -E '^rc-compare|ERROR|^Error'
-	@python3 flow/rc_compare.py $(RC_COMPARE_OUT) $(RC_COMPARE_RESULTS)/6_final.spef
+	@python3 flow/rc_compare.py $(RC_COMPARE_OUT) $(RC_COMPARE_RESULTS)/6_final.spef flow/config.mk

@@ -43,6 +43,89 @@ def read_clock(name):
     return arrivals
 
 
+def read_hold(name):
+    slacks = {}
+    with open(name) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if len(fields) != 4 or fields[0] != 'hold':
+                fail(f'unparsed line {number} of {name}: {line.strip()}')
+            slacks[fields[1]] = float(fields[3])
+    if not slacks:
+        fail(f'no hold endpoints in {name}')
+    return slacks
+
+
+# Endpoint kinds of the hold comparison
+def hold_kind(pin):
+    if '/' not in pin:
+        return 'port'
+    if pin.rsplit('/', 1)[0].endswith('u_macro'):
+        return 'sram'
+    return {'SI': 'scan', 'D': 'data'}.get(pin.rsplit('/', 1)[1], 'other')
+
+
+HOLD_KINDS = [('data', 'Flip-flop D'), ('scan', 'Flip-flop SI'), ('sram', 'SRAM input'), ('other', 'Other pin'),
+              ('port', 'Output port')]
+
+
+# The global route hold margins of the flow's settings
+def hold_margins(config):
+    margins = {}
+    with open(config) as lines:
+        for line in lines:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == 'export' and fields[2] == '=' and \
+                    fields[1] in ('GRT_HOLD_MARGIN', 'GRT_SRAM_HOLD_MARGIN'):
+                margins[fields[1]] = float(fields[3])
+    if len(margins) != 2:
+        fail(f'no GRT_HOLD_MARGIN and GRT_SRAM_HOLD_MARGIN in {config}')
+    return margins['GRT_HOLD_MARGIN'], margins['GRT_SRAM_HOLD_MARGIN']
+
+
+# Compare hold at the fast corner endpoint by endpoint, and replay repairs to a margin at global route
+# A replayed endpoint keeps its own difference between the estimate and the extraction, so the replay
+# shows what a margin would leave on the routed block if the repairs changed nothing else.
+def hold_tables(folder, config):
+    routed = read_hold(f'{folder}/routed/hold.txt')
+    estimate = read_hold(f'{folder}/wire_rc/hold.txt')
+    common = [pin for pin in routed if pin in estimate]
+    if not common:
+        fail('no hold endpoint in common between the routed and the wire_rc timing')
+    kind_rows = []
+    for kind, label in HOLD_KINDS:
+        loss = [routed[pin] - estimate[pin] for pin in common if hold_kind(pin) == kind]
+        if loss:
+            kind_rows.append([label, str(len(loss)), spread(loss), '%+.1f' % min(loss),
+                              str(sum(value < -5 for value in loss)),
+                              str(sum(routed[pin] < 5 for pin in common if hold_kind(pin) == kind))])
+    margin, sram_margin = hold_margins(config)
+    replay_rows = []
+    for flops, srams in ((10.0, 10.0), (margin, margin), (margin, sram_margin)):
+        worst, short, repaired = None, 0, 0
+        for pin in common:
+            target = srams if hold_kind(pin) == 'sram' else flops
+            repaired += estimate[pin] < target
+            slack = max(estimate[pin], target) + routed[pin] - estimate[pin]
+            worst = slack if worst is None else min(worst, slack)
+            short += slack < 5
+        replay_rows.append(['%.0f' % flops, '%.0f' % srams, str(repaired), '%+.1f' % worst, str(short)])
+    return '\n'.join([
+        f'Hold at the fast corner, every endpoint under 30 ps in both timings ({len(common)} in common, '
+        f'{len(routed) - len(common)} only routed, {len(estimate) - len(common)} only at global route). Routed '
+        f'less global route with flow/wire_rc.tcl, in ps as mean / standard deviation; worst routed hold '
+        f'{min(routed.values()):+.1f} ps, at global route {min(estimate.values()):+.1f} ps:',
+        '',
+        table(['Endpoint', 'Count', 'Routed less estimate', 'Worst', 'Lost over 5 ps', 'Routed under 5 ps'],
+              kind_rows),
+        '',
+        'Repairs to a hold margin at global route, replayed on these endpoints (margins in ps; the last row is '
+        'the flow\'s setting):',
+        '',
+        table(['Flip-flops', 'SRAM inputs', 'Endpoints repaired', 'Routed worst', 'Routed under 5 ps'], replay_rows),
+    ])
+
+
 def read_wns(name):
     with open(name) as lines:
         fields = lines.read().split()
@@ -125,7 +208,7 @@ def register_wns(paths):
     return min(path['slack'] for path in paths if SRAM_READ not in path['start'])
 
 
-def main(folder, routed_spef):
+def main(folder, routed_spef, config):
     routed = read_paths(f'{folder}/routed/paths.txt')
     routed_wns = read_wns(f'{folder}/routed/summary.txt')
     routed_clock = read_clock(f'{folder}/routed/clock.txt')
@@ -212,13 +295,15 @@ def main(folder, routed_spef):
         'Worst routed endpoints, slack in ps, routed and at global route with flow/wire_rc.tcl:',
         '',
         table(['Start', 'End', 'Routed', 'Global route'], worst_rows),
+        '',
+        hold_tables(folder, config),
     ])
 
 
 if __name__ == '__main__':
-    if len(sys.argv) != 3:
-        fail('usage: rc_compare.py OUTPUT_FOLDER ROUTED_SPEF')
-    report = main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) != 4:
+        fail('usage: rc_compare.py OUTPUT_FOLDER ROUTED_SPEF FLOW_CONFIG')
+    report = main(sys.argv[1], sys.argv[2], sys.argv[3])
     with open(f'{sys.argv[1]}/rc_table.rst', 'w') as output:
         output.write(report + '\n')
     print(report)

@@ -65,6 +65,19 @@ proc instance_clock_arrival {pin} {
   return -
 }
 
+# Write the hold slack of every endpoint under 30 ps at the fast corner
+proc write_hold {folder} {
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 30 -sort_by_slack]
+  set channel [open $folder/hold.txt w]
+  foreach end $ends {
+    puts $channel [format "hold %s %s %.3f" [get_full_name [get_property $end endpoint]] \
+      [get_full_name [get_property $end startpoint]] [get_property $end slack]]
+  }
+  close $channel
+  puts "rc-compare: [file tail $folder], [llength $ends] hold endpoints under 30 ps at the fast corner"
+}
+
 # Time the routed block on its extraction and take its worst endpoints at the slow corner
 if {$stage eq "routed"} {
   foreach corner $::env(CORNERS) {
@@ -72,6 +85,7 @@ if {$stage eq "routed"} {
   }
   report_parasitic_annotation
   write_clocks $out/routed
+  write_hold $out/routed
   set ends [find_timing_paths -path_delay max -scenes slow -group_path_count $path_count -endpoint_path_count 1 \
     -sort_by_slack]
   set channel [open $out/routed/paths.txt w]
@@ -115,6 +129,7 @@ foreach {values wire_file} [list platform {} wire_rc [file join $::env(FLOW_ROOT
   # Time each routed path again through the same pins
   # The first load of the start is left out, since the pins that follow fix the path.
   write_clocks $out/$values
+  write_hold $out/$values
   set channel [open $out/$values/paths.txt w]
   set index 0
   foreach pins $paths {
