@@ -113,6 +113,7 @@ read_parasitics 6_eco_before
 report_figures "routed"
 
 # Keep the routed database where nothing violates
+# The script runs at the top level of its openroad session, so it ends there with exit: a return failed.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set hold_keep [expr {[info exists ::env(ECO_HOLD_KEEP)] ? $::env(ECO_HOLD_KEEP) : $hold_margin}]
@@ -120,7 +121,7 @@ set bare [bare_ports]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] * 1e12 >= $hold_keep &&
     [sta::max_slew_violation_count] == 0 && [llength $bare] == 0} {
   puts "eco: no setup, hold or slew violation and no bare port, the routed database is kept as it is"
-  return
+  exit
 }
 
 # Record every cell and the pins of every net
