@@ -30,7 +30,8 @@ report_trim "routed ECO database"
 # Swap LVT logic cells on paths under the margin to their SLVT twins
 # An SLVT cell has its LVT twin's footprint and pins, so the wires stay as routed and only the GDS changes.
 # Flip-flops, clock cells and held cells keep their threshold, so the clock arrivals do not move.
-set margin [expr {$::env(TRIM_SETUP_MARGIN) * 1e-12}]
+# find_timing_paths takes the constraints' unit (ps); the sta:: slack queries give seconds.
+set margin $::env(TRIM_SETUP_MARGIN)
 set hold_keep [expr {$::env(ECO_HOLD_KEEP) * 1e-12}]
 set swapped {}
 for {set round 1} {$round <= 8} {incr round} {
@@ -76,7 +77,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
   report_trim [format "round %d, %d paths under %.0f ps, %d cells to SLVT" $round [llength $paths] \
-    [expr {$margin * 1e12}] $kept]
+    $margin $kept]
   if {$kept == 0} {
     break
   }
