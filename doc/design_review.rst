@@ -8,7 +8,8 @@ taken into the specification (or the reason for none), and the test or run
 that covers it. Findings R1 to R16 come from the first review of the plan, and
 R17 to R21 from a second reading of the plan against the requirements.
 R22 to R28 come from run 08, the first sign-off of the whole flow, and changed
-the design or the flow after freeze. Bench
+the design or the flow after freeze; R29 and R30 are flow defects found
+before the release run. Bench
 runs are named by their ``+test`` argument; model tests by their file in
 ``model/``.
 
@@ -225,8 +226,12 @@ runs are named by their ``+test`` argument; model tests by their file in
      - Hold was +1.6 ps at FF, and a top that times six instances reads hold
        inside a block 4 to 6 ps worse than the block alone.
      - moderate
-     - The ECO repairs hold to a 10 ps margin on the routed parasitics.
-     - run 13 (``runs/13-closure-signoff.rst``)
+     - Global route repairs hold to 18 ps at flip-flops and 24 ps at SRAM
+       inputs, each the 5 ps kept plus the worst loss from the global route
+       estimate to the routed extraction; the routed database is kept where
+       hold at FF has 5 ps, and the ECO otherwise repairs to 15 ps.
+     - ``make rc-compare`` (hold table), run 14
+       (``runs/14-release-1.0.rst``)
    * - R28
      - Three mutant survivors changed what the block does without changing a
        port: extra SRAM reads and prefetch entries, extra register loads.
@@ -234,3 +239,19 @@ runs are named by their ``+test`` argument; model tests by their file in
      - The bench judges every working SRAM read against the Memories section
        of the specification.
      - mutants check (``runs/10-mutant-survivors.rst``)
+   * - R29
+     - The threshold swap asked for paths under 5e-12 in the constraints'
+       unit, which is ps, so it swapped cells only on failing paths and none
+       on paths between 0 and 5 ps.
+     - minor
+     - The margin is given in ps.
+     - the swap at a 12 ps margin on run 13's routed database (2 paths, 23
+       cells, setup +9.2 to +12.2 ps; ``runs/14-release-1.0.rst``)
+   * - R30
+     - The ECO ended its keep path with a return at the top level of its
+       session, so a routed database that needed no repair stopped the
+       stage.
+     - moderate
+     - The keep path ends the session with exit.
+     - the ECO stage with a keep threshold of 0 ps on run 13's routed
+       database, and run 14

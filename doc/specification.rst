@@ -773,12 +773,21 @@ SRAM cell delay                  10% each way the SRAM has a typical model only,
 Setup at global route            15 ps        two standard deviations (7.8 ps) of the estimate against
                                               the routed slack on run 08's worst register paths
                                               (``runs/12-route-correlation.rst``)
-Setup and hold in the ECO        10 ps each   routing the block again moved hold by up to 8 ps against
-                                              the repaired figure
-Hold repair after the tree       10 ps        routing takes hold down, by 9.2 ps from global route to
-                                              the routed database in run 13
+Hold repair after the tree       10 ps        the repair at global route follows with the larger margins
+Hold at global route,            18 ps        the 5 ps kept below, plus the worst loss from the global
+flip-flops                                    route estimate to the routed extraction at a flip-flop
+                                              (11.3 ps in run 13) and about 2 ps
+Hold at global route,            24 ps        the same for SRAM inputs, where the loss was 2.6 ps on
+SRAM inputs                                   average and 14.0 ps at worst in run 13 (``make
+                                              rc-compare``)
 Hold kept without a new route    5 ps at FF   most of what a flat top takes from hold inside the
                                               block (the integration notes, Hold)
+Setup in the ECO                 10 ps        routing the block again took 13 ps of the repaired setup in
+                                              run 13; the threshold swap takes what routing leaves short
+Hold in the ECO                  15 ps        routing the block again took 5.5 ps of the repaired hold
+                                              in run 13
+Setup in the threshold swap      5 ps         paths under it get SLVT logic cells after the ECO, without
+                                              a new route
 Static IR drop                   1.5%         half of the 3% per rail, the rest left to the top
 ================================ ============ ==========================================================
 

@@ -62,13 +62,23 @@ if {abs($extra - ($sram_hold_margin - $hold_margin)) > 0.01} {
 }
 puts [format "timing: SRAM inputs' hold uncertainty %.1f ps, %.1f ps over their clock's" \
   [expr {$clock_uncertainty + $extra}] $extra]
-if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
-  set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
-  set_dont_use $slvt_cells
+# In run 14 one call stopped with RSZ-0064 at 1.9 ps on core_rst_n_q, a register behind the rst_n port,
+# after 110 buffers for 4,616 endpoints; a second call on the saved database fixed it with one buffer.
+# The repair is therefore called again, up to three times, while hold stays under the margin and improves.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+set previous {}
+for {set call 1} {$call <= 3} {incr call} {
+  set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$worst >= $hold_margin || ($previous ne "" && $worst <= $previous)} {
+    break
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  unset_dont_use $slvt_cells
-  set_dont_use $::env(DONT_USE_CELLS)
+  puts [format "timing: hold repair call %d at global route, worst %.1f ps" $call [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  set previous $worst
 }
+unset_dont_use $slvt_cells
+set_dont_use $::env(DONT_USE_CELLS)
 puts [format "timing: hold repair at global route, worst %.1f ps with %.0f ps more at the SRAM inputs" \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {$sram_hold_margin - $hold_margin}]]
 unset_clock_uncertainty -hold $sram_clock_pins
