@@ -215,13 +215,22 @@ with_parasitics repair_design -slew_margin 20 -cap_margin 5
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
   with_parasitics repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -sequence sizeup
 }
-if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
-  set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
-  set_dont_use $slvt_cells
+# As at global route, the repair is called again, up to three times, while hold stays under the margin and
+# improves, since one call can stop with RSZ-0064 on an endpoint that a second call repairs.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+set previous {}
+for {set call 1} {$call <= 3} {incr call} {
+  set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$worst >= $hold_margin || ($previous ne "" && $worst <= $previous)} {
+    break
+  }
   with_parasitics repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  unset_dont_use $slvt_cells
-  set_dont_use $::env(DONT_USE_CELLS)
+  puts [format "eco: hold repair call %d, worst %.1f ps" $call [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  set previous $worst
 }
+unset_dont_use $slvt_cells
+set_dont_use $::env(DONT_USE_CELLS)
 cap_slvt $::env(SLVT_SHARE_LIMIT)
 
 # Buffer the ports that meet logic directly
