@@ -231,7 +231,7 @@ runs are named by their ``+test`` argument; model tests by their file in
        estimate to the routed extraction; the routed database is kept where
        hold at FF has 5 ps, and the ECO otherwise repairs to 15 ps.
      - ``make rc-compare`` (hold table), run 14
-       (``runs/14-release-1.0.rst``)
+       (``runs/14-empty-build-signoff.rst``)
    * - R28
      - Three mutant survivors changed what the block does without changing a
        port: extra SRAM reads and prefetch entries, extra register loads.
@@ -246,7 +246,7 @@ runs are named by their ``+test`` argument; model tests by their file in
      - minor
      - The margin is given in ps.
      - the swap at a 12 ps margin on run 13's routed database (2 paths, 23
-       cells, setup +9.2 to +12.2 ps; ``runs/14-release-1.0.rst``)
+       cells, setup +9.2 to +12.2 ps; ``runs/14-empty-build-signoff.rst``)
    * - R30
      - The ECO ended its keep path with a return at the top level of its
        session, so a routed database that needed no repair stopped the

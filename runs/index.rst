@@ -18,16 +18,19 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 06  first full pass, routed      9df4951      GDS            -17.6    -141      -7.5   0         118 deck  24,793 (core 50,407)
 07  first sign-off, tree         b20ddad      clock tree     -47.2    -294      +9.8   -         -         -
 07  first sign-off, routed base  b20ddad      GDS            -37.4    -269      -3.9   0         0 deck    24,744 (core 50,407)
-08  sign-off, tree              b20ddad      clock tree     -47.2    -294      +9.8   -         -         -
-08  sign-off, global route      b20ddad      global route   -0.5     -1        +9.5   0         -         -
-08  sign-off, ECO database      b20ddad      GDS            -5.1     -5        +1.6   0         0 deck    10,737 cells only
+08  sign-off, tree               b20ddad      clock tree     -47.2    -294      +9.8   -         -         -
+08  sign-off, global route       b20ddad      global route   -0.5     -1        +9.5   0         -         -
+08  sign-off, ECO database       b20ddad      GDS            -5.1     -5        +1.6   0         0 deck    10,737 cells only
 09  port paths, placement        964ea4b      global place   -        -         -      -         -         -
 10  mutants, activity checks     964ea4b      bench          -        -         -      -         -         -
 13  closure, tree                964ea4b      clock tree     -0.6     -1        +9.2   -         -         -
 13  closure, global route        964ea4b      global route   +15.4    0         +10.0  0         -         -
 13  closure, routed base         964ea4b      GDS            +9.2     0         +0.8   0         -         -
-13  closure, ECO routed again   964ea4b      GDS            -2.3     -6        +4.5   0         -         -
-13  closure, final database     964ea4b      GDS            +8.9     0         +4.5   0         0 deck    10,757 cells only
+13  closure, ECO routed again    964ea4b      GDS            -2.3     -6        +4.5   0         -         -
+13  closure, final database      964ea4b      GDS            +8.9     0         +4.5   0         0 deck    10,757 cells only
+14  empty build, global route    964ea4b      global route   +15.4    0         +4.0   0         -         -
+14  empty build, routed base     964ea4b      GDS            +10.1    0         +1.1   0         -         -
+14  empty build, final           964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
@@ -35,9 +38,11 @@ Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``06-first-full-pass.rst``, ``07-first-signoff-run.rst``,
 ``08-signoff-after-eco.rst``, ``09-reset-to-sram.rst``,
 ``10-mutant-survivors.rst``, ``11-scan-enable-tree.rst``,
-``12-route-correlation.rst``, ``13-closure-signoff.rst``. Records 11 and 12
+``12-route-correlation.rst``, ``13-closure-signoff.rst``,
+``14-empty-build-signoff.rst``. Records 11 and 12
 describe changes whose results are run 13's. The commit of a row is its RTL's;
 run 07 ran the flow of commit 199be6e, run 08 that of commit 9a79c2a, and run
-13 the flows of commits b115ef8 to 465d4ac, as its record gives. The DRC count of run 06 is the kit deck's, on
+13 the flows of commits b115ef8 to 465d4ac, as its record gives; run 14 ran the
+flow of commit 1329c53 from an empty build. The DRC count of run 06 is the kit deck's, on
 113 of 561 windows, beyond the rules that stock blocks break; the router's
 own check found none.
