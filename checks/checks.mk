@@ -82,3 +82,8 @@ views-check-fails:
 	  grep -E "$$expected" $$log || { echo "checks: the '$$damage' damage failed for another reason (see $$log)"; exit 1; }; \
 	done
 	@echo "checks: the views check failed on each damage, as it must"
+
+# Pin map of the views' LEF, as the integration notes give it
+.PHONY: pin-map
+pin-map:
+	@$(PYTHON) checks/pin_map.py $(VIEWS_DIR)/echo_canceller.lef
