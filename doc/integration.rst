@@ -8,12 +8,12 @@ connect, time and power the six copies. The behaviour at the ports is in the
 interface document, and the floorplan, grid and clock tree behind the
 figures here are in the specification, Floorplan and clocking.
 
-Every figure below names the run that made it. The hand-off views come from
-the run that the README names, together with its sign-off state. The
-figures here are those of run 13 (RTL 964ea4b,
-``runs/13-closure-signoff.rst``) unless another run is named. When you take
-views from a later run, read its own figures from ``make views-check`` and its
-run record.
+Every figure below names the run that made it. The figures here are those
+of run 15, the release run of release 1.0 (commit 17ef35c, RTL 964ea4b,
+``runs/15-release.rst``), unless another run is named. The views that you
+integrate are the ones that ``make signoff`` writes at that commit from an
+empty build folder. When you take views from a later run, read its own
+figures from ``make views-check``, ``make pin-map`` and its run record.
 
 Views
 -----
@@ -61,10 +61,8 @@ any item that does not hold:
 a pin moved into the die, a setup arc over budget, a renamed top cell, an
 emptied via) and expects each to fail with its own message.
 
-On run 13's views the check fails on one item: the SRAM cell has no geometry
-(see Known limits). On run 08's views the setup of ``rst_n`` at slow also
-missed its budget; the RTL of commit 964ea4b removed the path behind it
-(``runs/09-reset-to-sram.rst``).
+On run 15's views the check fails on one item: the SRAM cell has no geometry
+(see Known limits). Every other item passes.
 
 Clocks
 ------
@@ -79,22 +77,22 @@ The timing models give the insertion latency of each clock as a minimum and
 a maximum clock tree path, from an ideal edge at the pin to the earliest and
 the latest register.
 
-.. table:: Insertion latency in the timing models, run 13 (ps)
+.. table:: Insertion latency in the timing models, run 15 (ps)
 
    ============ ================= ================= =================
    Clock pin    Slow              Typical           Fast
                 0.63 V, 100 C     0.70 V, 25 C      0.77 V, 0 C
    ============ ================= ================= =================
-   ``clk``      247.1 to 326.7    187.9 to 249.3    153.8 to 204.7
-   ``ctl_clk``  310.2 to 379.7    230.6 to 286.2    184.3 to 231.8
+   ``clk``      244.8 to 327.3    185.2 to 249.9    150.9 to 205.4
+   ``ctl_clk``  310.4 to 372.0    230.8 to 279.2    184.4 to 225.3
    ============ ================= ================= =================
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the earliest or the latest. The views' SDC names, for
 each clock, the register whose arrival lies nearest that mean at every
-corner, as the reference pin of each input and output delay. In run 13 these
-are ``u_transform_engine.g_unit[0].edge_product[82]$_DFF_P_/CLK`` for
-``core_clk`` and ``u_control_port.coef_wdata[6]$_DFFE_PP_/CLK`` for
+corner, as the reference pin of each input and output delay. In run 15 these
+are ``u_transform_engine.g_unit[0].product_imag[0][128]$_DFF_P_/CLK`` for
+``core_clk`` and ``u_control_port.axi_rdata[1]$_SDFFE_PN0P_/CLK`` for
 ``ctl_clk``. The timing models do not carry the mean, so you must balance
 each instance as follows:
 
@@ -106,7 +104,7 @@ each instance as follows:
 3. Check the result with the timing models at every corner. If you time
    with the models alone, launch the neighbours' clocks at the maximum for
    setup and at the minimum for hold, as the views check does. The margins
-   of run 13 in that pairing are under Port timing.
+   of run 15 in that pairing are under Port timing.
 
 The flow's own clock reports give the mean arrival at slow and fast (the
 specification, Clock tree). They are measured from a port driven through
@@ -135,25 +133,25 @@ The budget is the delay outside the block, counted from the mean register
 clock. Inside, the block has the period less the budget and the setup
 uncertainty. In shift mode every port has 3 ns of input or output delay.
 
-.. table:: Views check on run 13's timing models (ps)
+.. table:: Views check on run 15's timing models (ps)
 
    ============================ ============================== ======== ======== ========
    Ports                        Check                          Slow     Typical  Fast
    ============================ ============================== ======== ======== ========
-   ``rx_*``, ``window_*``       setup, used of 506.6           303.8    211.1    163.7
-   ``rx_*``, ``window_*``       setup slack                    202.7    295.5    342.9
-   ``rx_*``, ``window_*``       hold slack                     44.6     25.5     13.6
-   ``ref_valid``, ``ref_data``  setup, used of 411.6           323.5    230.3    180.1
-   ``ref_valid``, ``ref_data``  setup slack                    88.0     181.2    231.5
-   ``ref_valid``, ``ref_data``  hold slack                     38.5     23.7     14.5
-   ``rst_n``                    setup, used of 458.3           365.1    287.8    248.1
-   ``rst_n``                    hold slack                     35.2     29.3     20.7
-   ``axi_*`` inputs             setup slack                    287.3    449.7    540.6
-   ``axi_*`` inputs             hold slack                     28.6     22.0     13.6
-   ``ctl_rst_n``                hold slack                     47.0     30.8     19.9
-   ``clean_*``                  clock to output, of 556.6      232.2    157.6    119.9
-   ``ref_ready``                clock to output, of 411.6      184.2    127.1    95.4
-   ``axi_*`` outputs            clock to output, of 943.1      166.7    116.8    88.8
+   ``rx_*``, ``window_*``       setup, used of 506.6           301.7    209.5    162.5
+   ``rx_*``, ``window_*``       setup slack                    204.9    297.0    344.1
+   ``rx_*``, ``window_*``       hold slack                     50.6     30.9     18.2
+   ``ref_valid``, ``ref_data``  setup, used of 411.6           352.0    250.3    195.1
+   ``ref_valid``, ``ref_data``  setup slack                    59.6     161.3    216.5
+   ``ref_valid``, ``ref_data``  hold slack                     64.4     39.2     21.8
+   ``rst_n``                    setup, used of 458.3           364.7    287.5    247.9
+   ``rst_n``                    hold slack                     36.9     29.3     19.9
+   ``axi_*`` inputs             setup slack                    295.9    454.4    543.1
+   ``axi_*`` inputs             hold slack                     48.2     34.6     20.7
+   ``ctl_rst_n``                hold slack                     47.6     31.3     20.2
+   ``clean_*``                  clock to output, of 556.6      229.6    157.5    120.3
+   ``ref_ready``                clock to output, of 411.6      186.7    130.0    98.6
+   ``axi_*`` outputs            clock to output, of 943.1      166.0    116.3    88.4
    ============================ ============================== ======== ======== ========
 
 "Used" is the time that the block takes inside, from the pin to the register
@@ -162,22 +160,23 @@ or from the clock to the pin, against what the budget leaves it.
 Hold
 ----
 
-Hold at the ports is met at every corner in run 13. The least slack is at
-fast, with 13.6 ps on ``rx_*``, ``window_*`` and the control inputs, and
-14.5 ps on the reference, each input changing at the block's
-earliest register clock (table above).
+Hold at the ports is met at every corner in run 15. The least slack is at
+fast, with 18.2 ps on ``rx_valid`` and 19.9 to 21.8 ps on the other inputs,
+each input changing at the block's earliest register clock (table above).
 
-Inside the block, hold is met with +4.5 ps at FF (run 13, sign-off, both
-modes), on the path from the canceller's access state into coefficient SRAM
-0's enable. Flat timing of ASAP7 blocks of this size has read hold inside a
-block 4 to 6 ps worse than the block alone. No run of this block measures that
-loss, so treat it as a planning figure. Run 13's margin would then read -0.5 to -1.5 ps,
-which the top cannot repair inside a hard block. The flow now keeps a routed
-database without routing it again only when hold at FF reaches a keep
-threshold, and otherwise repairs it to a larger margin (the specification,
-Margins). A block kept at the threshold can still read up to 1 ps short in a
-flat top, so time hold flat with the block's netlist and SPEF before
-tape-out.
+Inside the block, hold is met with +10.8 ps at FF in both modes (run 15,
+sign-off), on the path from ``coef_rdata[30]`` in the canceller to
+``axi_rdata[30]`` in the control port. The sign-off command's own notes
+on closing report that flat timing at a top of ASAP7 blocks of this size
+read hold inside a block 4 to 6 ps worse than the block alone. No run of
+this block measures that loss, so treat it as a planning figure. With it,
+expect hold inside each instance at +4.8 to +6.8 ps at FF when you time
+the top flat. The flow repairs hold in the ECO to 15 ps and keeps a routed
+database without repair only where hold at FF is 5 ps or more (the
+specification, Margins), so a later run of the block keeps at least 5 ps,
+which covers most of that loss. Time hold flat with each instance's netlist and SPEF before
+tape-out, because only that timing shows the top's own clock skew between
+instances.
 
 Resets
 ------
@@ -211,7 +210,7 @@ Scan
 Every flip-flop is a scan flip-flop, 7,945 in all, in the chains that the
 specification describes (Clocks, resets, modes and test). Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and the chains have the same lengths in
-runs 08 and 13.
+runs 08, 13 and 15.
 
 =========== =========== ======================
 Chains      Clock       Flip-flops per chain
@@ -223,8 +222,9 @@ Chains      Clock       Flip-flops per chain
 
 A pattern therefore loads in 523 shift cycles. In shift mode ``scan_en`` is
 1 and both clocks run at 100 MHz. ``scan_en`` also drives the test enable
-of the four clock gates, through a buffer tree of its own from its one pin. Only two modes are timed, with ``scan_en`` a constant 0 in func
-and 1 in shift. Switch ``scan_en`` and capture with the clocks at the shift
+of the four clock gates, through a buffer tree of its own from its one
+pin. Only two modes are timed, with ``scan_en`` a constant 0 in func and 1
+in shift. Switch ``scan_en`` and capture with the clocks at the shift
 period, because an at-speed capture is not timed.
 
 Pins
@@ -235,21 +235,21 @@ south edges, each 0.024 um wide at the die edge. The pin placer places the
 pins of each group within its span, in no fixed bit order, so take the
 positions from the LEF of the views that you integrate.
 
-.. table:: Pin map of run 08's LEF
+.. table:: Pin map of run 15's LEF (``make pin-map``)
 
-   ======= ====== ===== ========================================== =================================
-   Edge    Layer  Pins  Ports                                      Position
-   ======= ====== ===== ========================================== =================================
-   west    M4     96    ``rx_*``, ``window_*``, ``ref_valid``,     y = 65.8 to 101.2 um
-                        ``ref_data``, ``ref_ready``
-   east    M4     41    ``clean_*``                                y = 86.6 to 97.7 um
-   north   M5     2     ``clk``, ``rst_n``                         x = 166.9 um, near the centre
-   north   M5     116   ``ctl_clk``, ``ctl_rst_n``, ``axi_*``      x = 179.9 to 323.2 um, except
-                                                                   ``axi_bresp[0]`` (9.1 um) and
-                                                                   ``axi_rresp[0]`` (15.0 um)
-   south   M5     33    ``scan_en``, ``scan_in``, ``scan_out``     x = 217.9 to 221.0 um, east of
-                                                                   the SRAM row
-   ======= ====== ===== ========================================== =================================
+   ===== ===== ==== ============================== ==================================================
+   Edge  Layer Pins Ports                          Position
+   ===== ===== ==== ============================== ==================================================
+   west  M4    62   ``rx_*``, ``window_*``         y = 66.3 to 105.7 um
+   west  M4    34   ``ref_valid``, ``ref_data``,   y = 91.0 to 98.1 um
+                    ``ref_ready``
+   east  M4    41   ``clean_*``                    y = 85.3 to 95.5 um
+   north M5    2    ``clk``, ``rst_n``             x = 166.9 to 167.0 um, near the centre
+   north M5    116  ``ctl_clk``, ``ctl_rst_n``,    x = 180.3 to 323.1 um, except ``axi_rresp[0]``
+                    ``axi_*``                      (15.9 um) and ``axi_bresp[0]`` (24.7 um)
+   south M5    33   ``scan_en``, ``scan_in``,      x = 217.9 to 221.0 um, east of the SRAM row
+                    ``scan_out``
+   ===== ===== ==== ============================== ==================================================
 
 Some ports are constant or unread, as the interface document specifies:
 
@@ -281,36 +281,44 @@ sign-off workload at TT, the block drops:
 ========= ============= =============== =====================================
 Rail      Block drop    Share of 0.7 V  Left to the top of the 3% (21.0 mV)
 ========= ============= =============== =====================================
-VDD       8.33 mV       1.19%           12.67 mV (1.81%)
+VDD       8.34 mV       1.19%           12.66 mV (1.81%)
 VSS       7.88 mV       1.13%           13.12 mV (1.87%)
 ========= ============= =============== =====================================
 
-These are run 13's figures. The worst drop lies at the north edge, at the
+These are run 15's figures. The worst drop lies at the north edge, at the
 clock buffer of coefficient SRAM 1. Budget your grid to the other half at each
 instance's pins, so that a later run of the block may use its full half.
 
-One instance takes 71.3 mW at TT on the sign-off workload (run 13), 54.0 mW
-of it in the SRAMs, about 102 mA at 0.7 V, so six instances take 428 mW. The SRAMs' share comes from
-the kit's typical-only SRAM model, so the figure is an estimate.
+One instance takes 71.4 mW at TT on the sign-off workload (run 15), 54.0 mW
+of it in the SRAMs, about 102 mA at 0.7 V, so six instances take 428 mW.
+The SRAMs' share comes from the kit's typical-only SRAM model, so the
+figure is an estimate.
 
 Known limits
 ------------
 
 * The kit has no layout of ``fakeram_256x128``, so its cell in the GDS is
   empty at all ten placements, and the views check fails on it. Replace the
-  cell with the SRAM's layout, or accept an empty reference (run 13).
+  cell with the SRAM's layout, or accept an empty reference (run 15).
 * The SRAM has a typical timing model only, derated by 10% each way in
   every mode. Its read and write paths, the power and the IR drop are
-  therefore estimates (run 13).
+  therefore estimates (run 15).
 * The LEF obstructs M1 to M9 over the whole die, with the M9 supply pins
   inside the obstruction. Connect on M9 directly over the pins. You cannot
-  route over the block on any layer, M8 and M9 included (run 13).
+  route over the block on any layer, M8 and M9 included (run 15).
 * The timing models are written without a driving cell on the clock ports,
   so their insertion latency is lower than the flow's clock reports. They
   give the earliest and the latest register, not the mean, so balance to
   the reference register with the netlist and SPEF, as under Clocks
-  (run 13).
+  (run 15).
 * The three SPEF files hold one extraction, made with the kit's rules for
-  a single corner, so the parasitics do not vary by corner (run 13).
-* Hold inside the block has +4.5 ps at FF, less than the 4 to 6 ps that a
-  flat top may take from it (run 13, see Hold).
+  a single corner, so the parasitics do not vary by corner (run 15).
+* The register taken as the reference of the port budgets is the one
+  nearest the mean arrival when the constraints are read, so two timing
+  sessions on the same database can pick different ones. On run 14's
+  routed database the choice moved hold at the ``rst_n`` register by about
+  7 ps at slow. Time the ports with the reference pins that the views'
+  SDC names (run 14, ``runs/15-release.rst``).
+* The loss of hold inside the block under flat timing is a planning
+  figure from the sign-off command's notes, not a measurement of this
+  block (see Hold).

@@ -598,9 +598,9 @@ die.
 Database                           Utilization  Source
 ================================== ============ ======================
 Floorplan, RTL b20ddad             48.08%       run 08, floorplan
-Floorplan, RTL 964ea4b             48.17%       run 13, floorplan
+Floorplan, RTL 964ea4b             48.17%       run 15, floorplan
 Routed ECO database, RTL b20ddad   49.5%        run 08, sign-off
-Final database, RTL 964ea4b        49.6%        run 13, sign-off
+Final database, RTL 964ea4b        50.2%        run 15, sign-off
 ================================== ============ ======================
 
 Two macro heights (168 um) exceed the core height, so no two macros share an
@@ -636,7 +636,7 @@ coefficient pair in the east, next to the canceller and the output pins.
   pins.
 
 The flow places every macro by script at these positions, and they are the
-same in runs 08 and 13:
+same in runs 08, 13 and 15:
 
 ============== ============= ============= ================ ==============
 Pair           West macro    East macro    x, west macro    y (um)
@@ -728,31 +728,31 @@ The flow's own steps around the tree builder:
   the way from their leaf driver.
 
 The useful skew is deliberate, so the skew of the finished block is larger
-than that of the tree as built. In run 13 the tree as built had 55.8 ps of
+than that of the tree as built. In run 15 the tree as built had 55.8 ps of
 skew on ``core_clk`` at slow (371.7 to 427.5 ps). The flow's clock report
-on run 13's ECO database, which the threshold swap leaves unchanged, gives:
+on run 15's ECO database, in functional mode, gives:
 
-.. table:: Clock arrival at the registers, run 13, ECO database (ps)
+.. table:: Clock arrival at the registers, run 15, ECO database (ps)
 
    =========== ====== ========== ======= ================ ======= ================
    Clock       Corner Registers  Mean    Range            Skew    Port registers
                                                                   from the mean
    =========== ====== ========== ======= ================ ======= ================
-   core_clk    slow   7,844      348.4   324.3 to 396.7   72.5    within 33.6
-   core_clk    fast   7,844      174.0   162.5 to 202.1   39.6    within 22.3
-   ctl_clk     slow   101        370.7   342.9 to 405.1   62.2    within 34.4
-   ctl_clk     fast   101        193.1   177.4 to 216.9   39.4    within 23.8
+   core_clk    slow   7,844      348.7   321.4 to 395.0   73.6    within 31.1
+   core_clk    fast   7,844      174.0   159.5 to 201.2   41.7    within 22.8
+   ctl_clk     slow   101        370.5   343.2 to 397.1   53.9    within 27.3
+   ctl_clk     fast   101        193.0   177.6 to 210.8   33.2    within 17.7
    =========== ====== ========== ======= ================ ======= ================
 
 At slow the report takes the late arrival and at fast the early one. It
 counts from the clock port driven through the constraints' BUFx2 driving
 cell, so its figures are later than the insertion latency of the timing
 models in the integration notes, Clocks. At the crossing registers
-``core_clk`` arrives 31.5 ps before ``ctl_clk`` at slow and 22.4 ps before
-it at fast. In run 13 the tree held 1,933 clock buffers and inverters, with
+``core_clk`` arrives 32.5 ps before ``ctl_clk`` at slow and 23.7 ps before
+it at fast. In run 15 the tree held 1,933 clock buffers and inverters, with
 6 delay buffers on ``ctl_clk`` and 2 for early port registers, and repair
-added 65 useful skew buffers (1 after the tree, 63 at global route and 1 in
-the ECO) and 10 for far clock sinks.
+added 64 useful skew buffers (1 after the tree, 63 at global route and none
+in the ECO) and 10 for far clock sinks.
 
 Flip-flops and clock buffers are LVT. SLVT is used only where repair needs
 it, capped at 25% of the cells.
@@ -783,9 +783,10 @@ SRAM inputs                                   average and 14.0 ps at worst in ru
 Hold kept without a new route    5 ps at FF   most of what a flat top takes from hold inside the
                                               block (the integration notes, Hold)
 Setup in the ECO                 10 ps        routing the block again took 13 ps of the repaired setup in
-                                              run 13; the threshold swap takes what routing leaves short
+                                              run 13 and 2.4 ps in run 15; the threshold swap takes what
+                                              routing leaves short
 Hold in the ECO                  15 ps        routing the block again took 5.5 ps of the repaired hold
-                                              in run 13
+                                              in run 13 and 4.3 ps in run 15
 Setup in the threshold swap      5 ps         paths under it get SLVT logic cells after the ECO, without
                                               a new route
 Static IR drop                   1.5%         half of the 3% per rail, the rest left to the top
