@@ -176,28 +176,10 @@ FLOW_VIEW_SESSIONS = mkdir -p $(FLOW_VIEWS) && cp $(FLOW_FINAL)/6_final.gds $(FL
 views: trim
 	$(call flow_stage,views,trim,$(FLOW_VIEWS_INPUTS),Views|,$(FLOW_VIEWS)/echo_canceller_fast.lib,,$(FLOW_VIEW_SESSIONS))
 
-# Full sign-off: every stage to GDS, the views, the sign-off command and the project's own checks
-# A failing step does not stop the later ones, so that one run shows every miss.
+# Own checks and sign-off arguments of the full sign-off, which the Makefile runs for both releases
 FLOW_OWN_CHECKS = scan-shift reset-xcheck
 # Give FLOW_SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 FLOW_SIGNOFF_ARGS ?=
-
-signoff:
-	$(MAKE) --no-print-directory views
-	@failed=""; \
-	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) -D results=$(FLOW_BUILD)/results/asap7/echo_canceller/base $(FLOW_SIGNOFF_ARGS) \
-	  || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || failed="$$failed check-floorplan"; \
-	for target in $(FLOW_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
-	  if [ $$? -eq 2 ]; then \
-	    echo "flow: the check $$target has no make target"; failed="$$failed $$target"; \
-	  else \
-	    $(MAKE) --no-print-directory $$target SCAN_SHIFT_ODB=$(FLOW_FINAL)/6_final.odb || failed="$$failed $$target"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "flow: sign-off failed in:$$failed"; exit 1; fi; \
-	echo "flow: sign-off and the project's checks passed"
 
 # Pictures for the run records
 # The congestion map reads the usage that the global router leaves on the gcell grid, the IR drop map the voltages of sign-off's ir check.

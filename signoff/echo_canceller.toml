@@ -46,3 +46,7 @@ reason = "the control port answers only OKAY (0) or SLVERR (2), as the interface
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb"]
 reason = "only aligned 32-bit accesses exist: the two low address bits and the write strobes are ignored, as the interface document specifies"
+
+[[rebuilt]]
+committed = "views/echo_canceller.lef"
+built = "build/flow/views/echo_canceller.lef"
