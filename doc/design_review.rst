@@ -9,7 +9,8 @@ that covers it. Findings R1 to R16 come from the first review of the plan, and
 R17 to R21 from a second reading of the plan against the requirements.
 R22 to R28 come from run 08, the first sign-off of the whole flow, and changed
 the design or the flow after freeze; R29 and R30 are flow defects found
-before the release run. Bench
+before the release run. R31 changed the function after release 1.0, as
+release 1.1. Bench
 runs are named by their ``+test`` argument; model tests by their file in
 ``model/``.
 
@@ -255,3 +256,19 @@ runs are named by their ``+test`` argument; model tests by their file in
      - The keep path ends the session with exit.
      - the ECO stage with a keep threshold of 0 ps on run 13's routed
        database, and run 14
+   * - R31
+     - The upstream FFT stops in mid-window (its channel is disabled or
+       reconfigured, or it is reset), and software then reads the
+       coefficients to save them. The cancelled burst has stopped short of
+       2,048 subcarriers without a tag change, so ``axi_arready`` stays low
+       with no bound and the node's control bus hangs. An AXI4-Lite target on
+       a shared control bus must answer every access within a bounded time.
+     - serious
+     - Release 1.1: a burst that has not ended 4,096 cycles after its first
+       subcarrier ends in the next cycle, as at a tag change, and is counted
+       in ``BURST_LENGTH_ERRORS``. Every coefficient access is answered within
+       19,201 core cycles at W = 4 and 23,553 at W = 8 (the interface
+       document, Registers). Made as an ECO on release 1.0's routed database.
+     - bench runs ``stall``, ``stalledge`` and ``stalltag`` of release 1.1,
+       with the bound asserted in every run; ``model/test_bursts.py``;
+       equivalence of the ECO's netlist with the patched RTL (sign-off)

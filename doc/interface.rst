@@ -7,6 +7,11 @@ behind the cleaned subcarriers is in the specification
 (``doc/specification.rst``). All transfers happen at a rising edge of the
 named clock; "sampled" means the value at that edge.
 
+The document describes release 1.1. Release 1.1 differs from release 1.0 in
+one rule, the end of a burst by the limit, which bounds the time of every
+coefficient access. Changes from release 1.0 at the end lists what that rule
+changes at the ports.
+
 Ports
 -----
 
@@ -64,12 +69,40 @@ its data and tag. ``clean_valid`` is low in every other cycle, and
 The subcarriers of a window arrive as a burst in natural order, k = 0 to
 2,047. A subcarrier starts a new burst when it is the first after a core
 reset, the first after the previous burst ended, or carries a tag other than
-that of the burst in progress. A burst ends with its 2,048th subcarrier or
-when the next burst starts. A burst is cancelled when, at its first
+that of the burst in progress. A burst ends with its 2,048th subcarrier,
+when the next burst starts, or at the limit. A burst is cancelled when, at its first
 subcarrier, the window with its tag is prepared and ready; its subcarriers
 then leave as E[k] = Y[k] - C[k] S[k], and the coefficients are updated unless
 frozen. Otherwise every subcarrier of the burst leaves unchanged, and the burst
 is counted in ``BURSTS_PASSED``.
+
+The limit. A burst that has not ended 4,096 cycles after its first
+subcarrier ends in the next cycle. If its first subcarrier is sampled at edge
+n, a subcarrier sampled at edge n+4,096 still belongs to it, and the burst
+ends at edge n+4,097 if it has not ended before. A burst that keeps the
+length condition below (at most 4,096 cycles from its first subcarrier to
+its last) never reaches the limit. The limit serves a burst that stops short
+of 2,048 subcarriers without a tag change, for example because the upstream
+FFT was disabled, reconfigured or reset in mid-window. Every burst has its
+own limit, cancelled or passed through. The end by the limit acts as an end
+by a tag change:
+
+* every window whose tag is at or before the burst's tag is released, the
+  burst's own window without being counted in ``WINDOWS_DROPPED``;
+* a cancelled burst writes back the coefficient row that it has started, with
+  only the lanes of the subcarriers received changed, so the coefficients keep
+  every update of the subcarriers that arrived;
+* the cleaned subcarriers already delivered keep their cancelled values, and
+  nothing more of that window is cancelled;
+* the burst is counted in ``BURST_LENGTH_ERRORS``.
+
+A subcarrier of the same tag sampled at edge n+4,097 or later is late. It
+starts a new burst, which passes through unchanged, because its window has
+been released, and is counted in ``BURSTS_PASSED``. This holds also for a
+late subcarrier at edge n+4,097 itself, since a burst that starts in the
+cycle of a release is never cancelled. A core reset in the cycle of the limit
+clears the burst as any core reset does, and a subcarrier of another tag in
+that cycle ends the burst by its tag.
 
 Window descriptors
 ------------------
@@ -102,9 +135,10 @@ counts each breach and never produces a wrong spectrum because of one.
 ===================================== ============== ========================================================
 Condition                             Bound          When broken
 ===================================== ============== ========================================================
-A burst, from its first subcarrier to at most 4,096  counted in ``BURST_LENGTH_ERRORS``. The window after it
-its last                              cycles         may start late, and if its burst comes before it is
-                                                     ready, that burst passes through.
+A burst, from its first subcarrier to at most 4,096  the burst ends at the limit and is counted in
+its last                              cycles         ``BURST_LENGTH_ERRORS``. The window after it may start
+                                                     late, and if its burst comes before it is ready, that
+                                                     burst passes through.
 The start of burst w-1 against the    within 1,600   counted in ``BURST_TIMING_ERRORS``. The effects are
 arrival of descriptor w               cycles either  those of a late or early burst: a burst that finds its
                                       way            window not ready passes through.
@@ -120,7 +154,15 @@ A burst-timing breach is counted once for a burst that starts more than
 1,600 cycles of the burst's start. Every descriptor accepted since the core
 reset counts here, stale or dropped ones included, and a burst with no
 descriptor since the reset counts as late. Cancelled and passed bursts are
-counted at their start. ``LEAD_ERRORS`` counts every accepted descriptor with a
+counted at their start. The tracker judges the timing condition on each
+unbroken run of subcarriers of one tag, so a late subcarrier, which
+continues its run, is not judged as the start of a burst.
+``BURST_LENGTH_ERRORS`` counts a burst in the cycle in which the limit ends
+it. The tracker also follows each unbroken run of
+subcarriers of one tag, and counts a subcarrier that comes more than 4,096
+cycles after the first of its run, once a run and only in a run that the
+limit has not marked. In traffic that gives each window its own tag, this
+adds no count to those of the limit. ``LEAD_ERRORS`` counts every accepted descriptor with a
 lead over 512 samples, stale ones included.
 
 Registers
@@ -148,7 +190,8 @@ Address   Name                     Access Reset     Fields
 0x0020    ``WINDOWS_TIMED_OUT``    RO     0         prepared windows dropped by the time-out
 0x0024    ``DESCRIPTORS_DROPPED``  RO     0         descriptors dropped with the pending queue full
 0x0028    ``LEAD_ERRORS``          RO     0         descriptors with a reference lead over 512 samples
-0x002C    ``BURST_LENGTH_ERRORS``  RO     0         bursts longer than 4,096 cycles
+0x002C    ``BURST_LENGTH_ERRORS``  RO     0         bursts ended by the limit, 4,097 cycles after their first
+                                                    subcarrier
 0x0030    ``BURST_TIMING_ERRORS``  RO     0         bursts outside 1,600 cycles of a descriptor
 0x0034    ``TRANSFORM_CYCLES``     RO     0         the most cycles from a descriptor's acceptance to the end of
                                                     its window's third transform, since the core reset
@@ -177,9 +220,11 @@ coefficients. Coefficient accesses wait, with ``axi_awready`` and
 prefetch of a window's coefficients to the last write-back of its burst, so
 that neither the access nor the updates of the other three lanes are lost.
 They are served between bursts, and within 24,640 cycles of the descriptor of
-a window whose burst does not come, since the time-out drops it. A cancelled
-burst that stops short of 2,048 subcarriers without a tag change holds them
-until its next subcarrier, another tag or a core reset ends it. A
+a window whose burst does not come, since the time-out drops it. A burst that
+stops short of 2,048 subcarriers without a tag change holds them until the
+limit ends it, 4,097 cycles after its first subcarrier, if no subcarrier of
+another tag and no core reset comes first. Access time below gives the
+longest wait. A
 coefficient access in the same cycle as the start of a prefetch is served
 first, and the prefetch then reads the new value. A coefficient access that a core reset
 finds not yet made answers SLVERR and changes nothing, and one already made
@@ -196,6 +241,38 @@ access at the first control edge at which ``rst_n`` is sampled high again
 answers OKAY. A waiting access sees every core reset, even one of a single core
 cycle. A write that the core makes in the same control cycle as a core reset
 answers OKAY.
+
+Access time. A coefficient access presented to an idle control port is
+answered within 19,201 core cycles at an engine width of 4 and within 23,553
+at a width of 8, in every state of the data path. The time runs from the
+core edge at which ``axi_awvalid`` and ``axi_wvalid`` (write) or
+``axi_arvalid`` (read) are first sampled high to the core edge at which
+``axi_bvalid`` or ``axi_rvalid`` is first sampled high. With the
+coefficients free, the response comes 12 cycles after the access is
+presented. Register and counter accesses never wait for the data path.
+
+An access waits longer only while the coefficients are held, and at most one
+hold lies in its way, because a waiting access is served before the next
+prefetch can start and the next window needs a full set of passes first. The
+longest hold follows from the window schedule:
+
+=============================================================== ========== ==========
+Step, in core cycles after the window's descriptor              W = 8      W = 4
+=============================================================== ========== ==========
+First prefetch at the earliest (one set of 18 passes)           5,224      9,576
+Latest first subcarrier of the window's burst (a later burst    24,640     24,640
+finds the window timed out)
+Latest end of that burst, at the limit                          28,737     28,737
+Longest hold (latest end less first prefetch)                   23,513     19,161
+=============================================================== ========== ==========
+
+To the hold come 40 cycles: 2 for the request's way from the control port
+to the core, during which a prefetch can start; 19 from the end of the hold
+to the response, in which the last row's write-back drains and the access is
+made and answered (the longest that the testbench has seen, in the ``stall``
+run); 12 for an access abandoned by a control reset, which the core still
+serves first; and 7 of margin. The testbench fails any run in which an
+access waits longer than the bound for its width.
 
 Handshakes. Every ready and response output comes from a register, so an
 access takes at least two control cycles. The ready and response outputs fall
@@ -245,3 +322,23 @@ Where two requests meet on one address or resource, the outcome is:
 * Control register write against a window or burst: takes effect at the next
   capture point, as above.
 * An access in the first cycle after a reset ends is accepted.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds the limit and nothing else. What you see differently at
+the ports:
+
+* A burst that has not ended 4,096 cycles after its first subcarrier ends at
+  the limit. In release 1.0 it went on until its 2,048th subcarrier, another
+  tag or a core reset, and a cancelled one held every coefficient access
+  until then, with no bound.
+* Every coefficient access is answered within the access time above.
+* Subcarriers that come after the limit pass through unchanged and start a
+  burst of their own, counted in ``BURSTS_PASSED``. In release 1.0 they were
+  cancelled as part of the burst, and the coefficients were updated from them.
+* ``BURST_LENGTH_ERRORS`` counts each burst that the limit ends, in the cycle
+  of the limit, also when no later subcarrier comes. Release 1.0 counted a
+  burst only when a subcarrier came more than 4,096 cycles after its first.
+
+Traffic that keeps the length condition sees no change.

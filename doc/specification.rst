@@ -374,9 +374,11 @@ dropped as stale at once.
 Bursts. A subcarrier starts a burst when it is the first after a core reset,
 the first after the previous burst ended, or carries a tag other than that of
 the burst in progress. A burst ends with its 2,048th subcarrier, or when a
-subcarrier with another tag starts the next burst, or at a core reset. A burst
-with fewer than 2,048 subcarriers therefore ends only when another tag or a
-reset arrives. The index k of a subcarrier
+subcarrier with another tag starts the next burst, or at a core reset. From
+release 1.1 it also ends at the limit, 4,097 cycles after its first
+subcarrier if it has not ended before, which a burst that keeps the length
+condition never reaches. Release 1.0 had no limit, so there a burst with fewer
+than 2,048 subcarriers ended only when another tag or a reset arrived. The index k of a subcarrier
 is its count within the burst, from 0. At its start a burst is cancelled if the
 window that owns the buffers is prepared, ready and carries the burst's tag.
 Otherwise it passes through unchanged, is not used for updates, and is
@@ -396,8 +398,8 @@ burst's tag is released:
 Each released window other than the cancelled one is counted as dropped. A
 window tagged after the burst keeps the buffers, so a burst never frees a
 later window's spectra. A burst that starts in the same cycle as such a release
-is never cancelled. A cancelled burst that ends early, by a tag change, writes
-back the coefficient row that it has started, with only the lanes of the
+is never cancelled. A cancelled burst that ends early, by a tag change or at
+the limit, writes back the coefficient row that it has started, with only the lanes of the
 subcarriers received changed; that row is read again and merged.
 
 Time-out. A prepared window whose burst has not started 24,640 cycles after
