@@ -59,6 +59,8 @@ committed = "views/echo_canceller.lef"
 built = "build/flow/views_access_bound/echo_canceller.lef"
 
 # Figures of the change against release 1.0's database
+# No cell of release 1.0 moves or goes. The ECO adds 132 cells (13 flip-flops and 119 gates) and its repairs
+# add buffers, which the bound allows 40 of. Fill cells are not counted.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -68,8 +70,12 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "cells_added"
-max = 400
+max = 172
 
 [[goal]]
 figure = "nets_rerouted"
