@@ -638,31 +638,6 @@ if {$stop eq "repair"} {
   puts "eco: stopped after the repairs, as ECO_STOP asks"
   exit
 }
-# Take up the wires of the changed nets, and the guides of every other net
-# The detailed router routes each net that has guides, over the wires that it already has, so only the changed
-# nets keep guides. The others are kept aside for a net that must be routed again below.
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-set kept_guides {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
-    continue
-  }
-  set guides [lmap guide [$net getGuides] {
-    set box [$guide getBox]
-    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]
-  if {[llength $guides] > 0} {
-    dict set kept_guides [$net getName] $guides
-    $net clearGuides
-  }
-}
-
 # Run the detailed router and return its log
 proc route_detail {} {
   utl::teeStringBegin
@@ -698,36 +673,88 @@ proc stranded_nets {text} {
   return [dict keys $names]
 }
 
-# Route the changed nets
-# The router stops with DRT-1231 on a pin without an access point, also on nets that the change did not
-# touch, and routes such nets once their wires are gone and their guides are back.
+# Route the changed nets, or the whole block again
+# ECO_ROUTE=incremental routes only the changed nets. On release 1.0's final database its first pass met
+# 907,080 violations at 30% and grew past 37 GB, when the session was killed, so the default routes every
+# signal net again from a fresh global route, as release 1.0's own ECO does. The router then moves every
+# net's wires, and the frozen check's nets_rerouted counts them.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 set route_started [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  lassign [route_detail] failed message log
-  if {!$failed} {
-    break
-  }
-  set stranded [stranded_nets "$log\n$message"]
-  if {$attempt == 3 || [llength $stranded] == 0} {
-    utl::error ECO 5 "detailed routing of the changed nets failed: $message"
-  }
-  foreach name $stranded {
+if {$route_mode eq "incremental"} {
+  # Take up the wires of the changed nets, and the guides of every other net
+  # The detailed router routes each net that has guides, over the wires that it already has, so only the
+  # changed nets keep guides. The others are kept aside for a net that must be routed again below.
+  foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {[dict exists $kept_guides $name]} {
-      foreach guide [dict get $kept_guides $name] {
-        lassign $guide layer via_layer x0 y0 x1 y1
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      }
-    }
-    dict set changed $name 1
   }
-  puts "eco: DRT-1231 on [llength $stranded] nets [lrange $stranded 0 9], routing again"
+  global_route -end_incremental
+  set kept_guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    set guides [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    if {[llength $guides] > 0} {
+      dict set kept_guides [$net getName] $guides
+      $net clearGuides
+    }
+  }
+
+  # Route again after taking up the wires of nets with pins that the router cannot reach
+  # The router stops with DRT-1231 on a pin without an access point, also on nets that the change did not
+  # touch, and routes such nets once their wires are gone and their guides are back.
+  for {set attempt 1} {1} {incr attempt} {
+    lassign [route_detail] failed message log
+    if {!$failed} {
+      break
+    }
+    set stranded [stranded_nets "$log\n$message"]
+    if {$attempt == 3 || [llength $stranded] == 0} {
+      utl::error ECO 5 "detailed routing of the changed nets failed: $message"
+    }
+    foreach name $stranded {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $kept_guides $name]} {
+        foreach guide [dict get $kept_guides $name] {
+          lassign $guide layer via_layer x0 y0 x1 y1
+          odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+      }
+      dict set changed $name 1
+    }
+    puts "eco: DRT-1231 on [llength $stranded] nets [lrange $stranded 0 9], routing again"
+  }
+} elseif {$route_mode eq "full"} {
+  # Take up every signal wire and guide, and route the block from a fresh global route
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+    }
+  }
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  lassign [route_detail] failed message log
+  if {$failed} {
+    utl::error ECO 5 "detailed routing failed: $message"
+  }
+} else {
+  utl::error ECO 12 "ECO_ROUTE is $route_mode, and must be incremental or full"
 }
-puts [format "eco: routing the %d changed nets took %.1f minutes" [dict size $changed] \
-  [expr {([clock seconds] - $route_started) / 60.0}]]
+puts [format "eco: %s routing took %.1f minutes, %d nets changed" $route_mode \
+  [expr {([clock seconds] - $route_started) / 60.0}] [dict size $changed]]
 
 # Stop on violations that the router left
 set counts [regexp -all -inline {Number of violations = (\d+)} $log]
