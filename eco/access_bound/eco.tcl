@@ -88,6 +88,24 @@ proc data_net {name} {
   return [[[register $name] findITerm D] getNet]
 }
 
+# Read a register of release 1.0 through a buffer beside it
+# The registers that the change reads also start paths that set release 1.0's slack, and a flip-flop's QN
+# drives weakly: a wire from it to the change's gates cost one such path 90 ps. The buffer adds one short load.
+set taps {}
+proc tapped {name} {
+  global taps
+  if {![dict exists $taps $name]} {
+    set tag [string map {u_canceller. {} u_boundary_tracker. {} [ _ ] {}} $name]
+    set flop [register $name]
+    set net [gate BUFx2 tap_$tag A [inverted $name]]
+    set buffer [[$net getFirstOutput] getInst]
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set taps $name $buffer
+  }
+  return [[[dict get $taps $name] findITerm Y] getNet]
+}
+
 # Add one gate
 # Each gate drives a new net of its own name, which the gate returns.
 set added_cells {}
@@ -234,11 +252,11 @@ for {set bit 0} {$bit < 13} {incr bit} {
 }
 
 # Name the registers that the change reads
-set in_burst_n [inverted u_canceller.in_burst]
-set valid_n [inverted u_boundary_tracker.tap_valid]
-set reset_n [inverted core_rst_n_q]
+set in_burst_n [tapped u_canceller.in_burst]
+set valid_n [tapped u_boundary_tracker.tap_valid]
+set reset_n [tapped core_rst_n_q]
 set age_top_n [inverted {u_canceller.burst_age[12]}]
-set updating_n [inverted u_canceller.current_updating]
+set updating_n [tapped u_canceller.current_updating]
 set valid [gate INVx1 valid A $valid_n]
 set age_top [gate INVx1 age_top A $age_top_n]
 
@@ -254,8 +272,8 @@ pair $expires_live $expires_live_n
 # Compare the received tag with the tag of the burst in progress
 set differs {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  lappend differs [gate XOR2x1 tag_differs_$bit A [inverted "u_canceller.receive_tag\[$bit\]"] \
-    B [inverted "u_canceller.classify_tag\[$bit\]"]]
+  lappend differs [gate XOR2x1 tag_differs_$bit A [tapped "u_canceller.receive_tag\[$bit\]"] \
+    B [tapped "u_canceller.classify_tag\[$bit\]"]]
 }
 set differs_low [gate OR4x1 tag_differs_low A [lindex $differs 0] B [lindex $differs 1] C [lindex $differs 2] D [lindex $differs 3]]
 set differs_high [gate OR4x1 tag_differs_high A [lindex $differs 4] B [lindex $differs 5] C [lindex $differs 6] D [lindex $differs 7]]
@@ -274,8 +292,8 @@ set restart_live_n [inverse $restart_live]
 set current {}
 set owner_n {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  lappend current [gate INVx1 current_tag_$bit A [inverted "u_canceller.classify_tag\[$bit\]"]]
-  lappend owner_n [inverted "u_boundary_tracker.owner_tag\[$bit\]"]
+  lappend current [gate INVx1 current_tag_$bit A [tapped "u_canceller.classify_tag\[$bit\]"]]
+  lappend owner_n [tapped "u_boundary_tracker.owner_tag\[$bit\]"]
 }
 set carry [gate OR2x2 release_carry_1 A [lindex $current 0] B [lindex $owner_n 0]]
 for {set bit 1} {$bit < 7} {incr bit} {
@@ -415,8 +433,9 @@ proc placed {inst} {
   return [expr {[$inst getPlacementStatus] in {PLACED LOCKED FIRM FIXED}}]
 }
 set anchor [register u_canceller.in_burst]
+set moving [lmap inst $added_cells {expr {[lsearch -exact [dict values $taps] $inst] < 0 ? $inst : [continue]}}]
 for {set round 0} {$round < 4} {incr round} {
-  foreach inst $added_cells {
+  foreach inst $moving {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -569,6 +588,18 @@ proc report_figures {step} {
 }
 estimate_parasitics -global_routing
 read_parasitics 6_eco_before
+
+# Estimate the changed nets again from the global route
+# The extraction still holds their release 1.0 wires, which would hide the change's loads.
+set estimated 0
+foreach name [dict keys $changed] {
+  set net [get_nets -quiet $name]
+  if {[llength $net] == 1} {
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+}
+puts "eco: estimated $estimated of [dict size $changed] changed nets from the global route"
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 report_figures "changed, before repair"
 report_checks -path_delay max -through [get_pins eco_ab_*/Y] -format full_clock_expanded -group_path_count 3
