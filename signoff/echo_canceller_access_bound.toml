@@ -59,8 +59,8 @@ committed = "views/echo_canceller.lef"
 built = "build/flow/views_access_bound/echo_canceller.lef"
 
 # Figures of the change against release 1.0's database
-# No cell of release 1.0 moves or goes. The ECO adds 132 cells (13 flip-flops and 119 gates) and its repairs
-# add buffers, which the bound allows 40 of. Fill cells are not counted.
+# No cell of release 1.0 moves or goes. The ECO adds 160 cells: 13 flip-flops, 119 gates, and 28 buffers
+# through which it reads release 1.0's registers. Its repairs may add 40 more. Fill cells are not counted.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -75,7 +75,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 172
+max = 200
 
 [[goal]]
 figure = "nets_rerouted"
