@@ -109,8 +109,8 @@ signoff:
 	echo "signoff: release 1.0: $$(tail -n 1 $$log)"; \
 	$(call own_checks,,$(FLOW_FINAL)/6_final.odb,$(RESET_XCHECK_NETLIST),build/checks); \
 	if [ $$eco -eq 0 ]; then \
-	  $(call own_checks,access-bound-,$(ACCESS_BOUND_RESULTS)/6_final.odb,$(ACCESS_BOUND_NETLIST),build/checks/access_bound); \
-	  $(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_NETLIST=$(ACCESS_BOUND_RESULTS)/6_final.v CHECKS_WORK=build/checks/access_bound_final \
+	  $(call own_checks,access-bound-,$(ACCESS_BOUND_FINAL)/6_final.odb,$(ACCESS_BOUND_NETLIST),build/checks/access_bound); \
+	  $(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_NETLIST=$(ACCESS_BOUND_FINAL)/6_final.v CHECKS_WORK=build/checks/access_bound_final \
 	    || failed="$$failed access-bound-final-reset-xcheck"; \
 	else \
 	  echo "signoff: the ECO failed, so its database gets no own checks"; failed="$$failed access-bound-own-checks"; \

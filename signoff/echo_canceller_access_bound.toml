@@ -2,10 +2,10 @@ include = "signoff/echo_canceller.limits.toml"
 design = "build/access_bound/design.json"
 related_clocks = [["core_clk", "ctl_clk"]]
 
-# The ECO writes its final database and GDS in an ORFS variant of its own.
+# The threshold swap after the ECO writes the final database and GDS in an ORFS variant of its own.
 [vars]
 release = "build/flow/results/asap7/echo_canceller/trim"
-results = "build/flow/results/asap7/echo_canceller/access_bound"
+results = "build/flow/results/asap7/echo_canceller/access_bound_trim"
 copy = "build/access_bound/src"
 
 [files]
@@ -59,7 +59,7 @@ committed = "views/echo_canceller.lef"
 built = "build/flow/views_access_bound/echo_canceller.lef"
 
 # Figures of the change against release 1.0's database
-# No cell of release 1.0 moves or goes. The ECO adds 160 cells: 13 flip-flops, 119 gates, and 28 buffers
+# No cell of release 1.0 moves or goes; the threshold swap may give some an SLVT twin of the same footprint. The ECO adds 160 cells: 13 flip-flops, 119 gates, and 28 buffers
 # through which it reads release 1.0's registers. Its repairs may add 40 more. Fill cells are not counted.
 [[goal]]
 figure = "cells_moved"
@@ -71,7 +71,6 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
 
 [[goal]]
 figure = "cells_added"

@@ -105,12 +105,24 @@ ACCESS_BOUND_ECO = rm -f $(ACCESS_BOUND_RESULTS)/6_1_fill.* $(ACCESS_BOUND_RESUL
 	$(ACCESS_BOUND_ORFS) REPORT_MODE=func run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_func && \
 	$(ACCESS_BOUND_ORFS) REPORT_MODE=shift run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_shift
 
+# Threshold swap on the ECO's routed database
+# The ECO routes every signal net again, which moves the slack of paths that it does not change. As in
+# release 1.0's flow, paths under the setup margin get SLVT twins of their LVT logic cells, which keep the
+# footprint and the routing, in an ORFS variant of its own that sign-off reads.
+ACCESS_BOUND_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/access_bound_trim
+ACCESS_BOUND_TRIM_ORFS = $(FLOW_ORFS) FLOW_VARIANT=access_bound_trim NUM_CORES=$(ACCESS_BOUND_CORES)
+ACCESS_BOUND_TRIM = rm -f $(ACCESS_BOUND_FINAL)/6_1_fill.* $(ACCESS_BOUND_FINAL)/6_final.* && \
+	$(ACCESS_BOUND_TRIM_ORFS) TRIM_SOURCE=$(ACCESS_BOUND_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_trim && \
+	$(ACCESS_BOUND_TRIM_ORFS) do-6_report do-gds && \
+	$(ACCESS_BOUND_TRIM_ORFS) REPORT_MODE=func run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_func && \
+	$(ACCESS_BOUND_TRIM_ORFS) REPORT_MODE=shift run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_shift
+
 # Hand-off views of the ECO's database, one openroad session each as for release 1.0
 ACCESS_BOUND_VIEWS = $(FLOW_WORK)/views_access_bound
-ACCESS_BOUND_VIEW = $(ACCESS_BOUND_ORFS) VIEWS_DIR=$(ACCESS_BOUND_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
+ACCESS_BOUND_VIEW = $(ACCESS_BOUND_TRIM_ORFS) VIEWS_DIR=$(ACCESS_BOUND_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
 ACCESS_BOUND_VIEW_SESSIONS = mkdir -p $(ACCESS_BOUND_VIEWS) && \
-	cp $(ACCESS_BOUND_RESULTS)/6_final.gds $(ACCESS_BOUND_VIEWS)/echo_canceller.gds && \
-	cp $(ACCESS_BOUND_RESULTS)/6_final.v $(ACCESS_BOUND_VIEWS)/echo_canceller.v && \
+	cp $(ACCESS_BOUND_FINAL)/6_final.gds $(ACCESS_BOUND_VIEWS)/echo_canceller.gds && \
+	cp $(ACCESS_BOUND_FINAL)/6_final.v $(ACCESS_BOUND_VIEWS)/echo_canceller.v && \
 	$(ACCESS_BOUND_VIEW) VIEW=abstract RUN_LOG_NAME_STEM=7_views_abstract && \
 	$(ACCESS_BOUND_VIEW) VIEW=shift RUN_LOG_NAME_STEM=7_views_shift && \
 	$(ACCESS_BOUND_VIEW) VIEW=liberty VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_slow && \
@@ -119,7 +131,8 @@ ACCESS_BOUND_VIEW_SESSIONS = mkdir -p $(ACCESS_BOUND_VIEWS) && \
 
 access-bound-eco: access-bound-synth views
 	$(call access_bound_stage,eco,$(FLOW_STAMPS)/views.hash $(ACCESS_BOUND_FLOW)/stamps/synth.hash,echo '$(ACCESS_BOUND_ECO)' && sha256sum $(ACCESS_BOUND_ECO_INPUTS),$(ACCESS_BOUND_RESULTS)/6_final.gds,$(ACCESS_BOUND_ECO))
-	$(call access_bound_stage,views,$(ACCESS_BOUND_STAMPS)/eco.hash,echo '$(ACCESS_BOUND_VIEW_SESSIONS)' && sha256sum $(FLOW_VIEWS_INPUTS),$(ACCESS_BOUND_VIEWS)/echo_canceller_fast.lib,$(ACCESS_BOUND_VIEW_SESSIONS))
+	$(call access_bound_stage,trim,$(ACCESS_BOUND_STAMPS)/eco.hash,echo '$(ACCESS_BOUND_TRIM)' && sha256sum $(FLOW_TRIM_INPUTS),$(ACCESS_BOUND_FINAL)/6_final.gds,$(ACCESS_BOUND_TRIM))
+	$(call access_bound_stage,views,$(ACCESS_BOUND_STAMPS)/trim.hash,echo '$(ACCESS_BOUND_VIEW_SESSIONS)' && sha256sum $(FLOW_VIEWS_INPUTS),$(ACCESS_BOUND_VIEWS)/echo_canceller_fast.lib,$(ACCESS_BOUND_VIEW_SESSIONS))
 
 # Lock, design, bench, mutants and coverage of the patched copy
 access-bound-function: access-bound-source
