@@ -202,7 +202,8 @@ registers to their defaults and leaves the data path running. The interface
 document, Resets, gives both in full. Coefficient accesses follow the
 interface document, Registers. They wait while a burst uses the
 coefficients, and a core reset answers SLVERR to an access that the core
-has not yet made and OKAY to one already made.
+has not yet made and OKAY to one already made. From release 1.1 no access
+waits longer than 19,201 core cycles at W = 4, or 23,553 at W = 8.
 
 Scan
 ----
@@ -293,6 +294,83 @@ One instance takes 71.4 mW at TT on the sign-off workload (run 15), 54.0 mW
 of it in the SRAMs, about 102 mA at 0.7 V, so six instances take 428 mW.
 The SRAMs' share comes from the kit's typical-only SRAM model, so the
 figure is an estimate.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is an ECO on release 1.0's final database: it adds the limit on
+a burst's length that bounds every coefficient access (the interface
+document, Changes from release 1.0). The outline, the pins and their shapes,
+the supply grid on M8 and M9, and the place of every cell of release 1.0
+stay as they are, and the LEF abstract is the same file
+(``views/echo_canceller.lef``), so an instance of release 1.0 in the top's
+floorplan takes release 1.1 without change. Every signal net is routed
+again, so take the netlist, the SPEF and the timing models of release 1.1
+together, and time the top again with them.
+
+The ports keep their budgets at every corner. The figures of both releases'
+timing models, from ``make views-check`` on each in run 16, as release 1.0 /
+release 1.1 in ps (``eco/access_bound/compare_views.py`` on the excerpts
+``runs/16-views-check-1.0.txt`` and ``runs/16-views-check-1.1.txt``):
+
+.. table:: Port timing and insertion latency, release 1.0 / release 1.1 (run 16, ps)
+
+   =================== =================== ============= ============= =============
+   Ports               Figure              slow          typical       fast         
+   =================== =================== ============= ============= =============
+   rx_*, window_*      setup, used         301.7 / 302.4 209.5 / 210.2 162.5 / 167.4
+   rx_*, window_*      setup slack         204.9 / 204.2 297.0 / 296.4 344.1 / 339.2
+   rx_*, window_*      hold slack          50.6 / 58.7   30.9 / 37.1   18.2 / 21.8  
+   ref_valid, ref_data setup, used         352.0 / 352.4 250.3 / 250.2 195.1 / 195.0
+   ref_valid, ref_data setup slack         59.6 / 59.2   161.3 / 161.3 216.5 / 216.5
+   ref_valid, ref_data hold slack          64.4 / 66.8   39.2 / 41.4   21.8 / 25.2  
+   rst_n               setup, used         364.7 / 367.9 287.5 / 290.3 247.9 / 250.6
+   rst_n               setup slack         93.6 / 90.4   170.8 / 168.0 210.3 / 207.7
+   rst_n               hold slack          36.9 / 38.9   29.3 / 32.4   19.9 / 23.5  
+   axi_* inputs        setup slack         295.9 / 296.0 454.4 / 459.3 543.1 / 549.1
+   axi_* inputs        hold slack          48.2 / 47.8   34.6 / 34.1   20.7 / 20.3  
+   ctl_rst_n           setup slack         488.8 / 488.2 619.6 / 619.1 690.9 / 690.5
+   ctl_rst_n           hold slack          47.6 / 47.3   31.3 / 31.1   20.2 / 20.1  
+   clean_*             clock to output     229.6 / 222.7 157.5 / 154.2 120.3 / 117.1
+   ref_ready           clock to output     186.7 / 180.6 130.0 / 124.2 98.6 / 93.0  
+   axi_* outputs       clock to output     166.0 / 167.7 116.3 / 117.5 88.4 / 89.2  
+   clk                 insertion, earliest 244.8 / 248.0 185.2 / 188.9 150.9 / 154.8
+   clk                 insertion, latest   327.3 / 328.5 249.9 / 250.8 205.4 / 206.1
+   ctl_clk             insertion, earliest 310.4 / 310.3 230.8 / 230.7 184.4 / 184.4
+   ctl_clk             insertion, latest   372.0 / 372.5 279.2 / 279.6 225.3 / 225.7
+   =================== =================== ============= ============= =============
+
+Hold at the inputs improves by up to 8.1 ps and setup at the inputs moves
+by at most 4.9 ps. The earliest register clock of ``clk`` comes 3.2 to 3.9
+ps later, since every net of the tree is routed again and four leaves
+carry the change's 13 flip-flops, and the latest moves by at most 1.2 ps, so the balance of
+``clk`` against ``ctl_clk`` at the crossing registers stays as it was. The
+views' SDC names its own reference registers, so take them from the views
+of release 1.1.
+
+The change adds 13 scan flip-flops, 7,958 in all. Each joins the chain of
+its nearest flip-flop, on the same clock, so chain 4 grows by 10 and chain 5
+by 3, and a pattern loads in 533 shift cycles instead of 523 (the scan shift
+check, run 16):
+
+=========== =========== ==================== ====================
+Chains      Clock       Release 1.0          Release 1.1
+=========== =========== ==================== ====================
+0           ``clk``     522                  522
+1 to 3      ``clk``     523                  523
+4           ``clk``     523                  533
+5           ``clk``     523                  526
+6 to 14     ``clk``     523                  523
+15          ``ctl_clk`` 101                  101
+=========== =========== ==================== ====================
+
+Power and IR drop stay as they were: 71.4 mW at TT on the sign-off workload
+in both releases (71.40 against 71.44 mW), and a static drop of 1.19% on VDD
+and 1.13% on VSS, 8.34 and 7.88 mV, at the same place (run 16, sign-off).
+Inside the block, hold at FF is +13.4 ps in release 1.1 against +10.8 ps,
+and setup at SS +11.1 ps against +7.7 ps. Coefficient accesses answer within
+the access time of the interface document, Registers, also while a burst
+stops short.
 
 Known limits
 ------------

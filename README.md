@@ -10,6 +10,13 @@ hardened flat in ASAP7 at 1.024 GHz with ten 256 x 128 SRAMs, and is handed to
 the node-chip top as GDS, abstract, Liberty, netlist, SPEF and SDC. The node
 chip carries six instances.
 
+Release 1.1 adds one rule to release 1.0: a burst of subcarriers that has not
+ended 4,096 cycles after its first subcarrier ends in the next cycle, so that
+a burst that stops short can no longer hold coefficient access from the
+control port without bound (the interface document, Received and cleaned
+subcarriers and Registers). It is made as an ECO on release 1.0's final
+database, with the same outline, pins and abstract.
+
 <img src="runs/routed.png" width="600" alt="Routed layout">
 
 The final database of release 1.0 (run 15,
@@ -20,103 +27,120 @@ of the tracker orange and of the control port purple; other cells grey.
 
 ## Targets and results
 
-Figures are those of run 15, the release run, unless the source says
-otherwise: `make signoff` from an empty build folder in a fresh clone of
-commit 17ef35c (RTL 964ea4b), then `signoff run --record` and `signoff run
---release` on its final database, all on 12 threads.
+Release 1.0's figures are those of run 15, its release run: `make signoff`
+from an empty build folder in a fresh clone of commit 17ef35c (RTL 964ea4b),
+then `signoff run --record` and `signoff run --release` on its final
+database, all on 12 threads. Release 1.1's are those of run 16
+([runs/16](runs/16-access-bound-eco.rst)), which rebuilt release 1.0 in this
+tree and made the ECO on it. Run 16 is not a release run; 1.1's release run
+is still to be made.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all nine bench runs | bench, sign-off goals |
-| Three transforms of a window, from its descriptor | at most 19,296 cycles | 15,173 in the sustained run (16,220 worst) | bench, sign-off goals |
-| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | setup +7.7 ps in func, +6.28 ns in shift | sign-off |
-| Hold, every corner | 0 ps; 5 ps at FF for the top | +10.8 ps at FF in both modes, +21.9 at TT, +32.3 at SS | sign-off |
-| Clock tree | skew and port registers per sign-off | clocks check passes; core_clk mean 324.8 ps at SS, port registers within 30.9 ps; ctl_clk within 25.8 ps; clock slew 39.8 ps at TT | sign-off |
-| Size | ceiling 100,000 cells; planned about 75,000 | 76,020 after synthesis; 86,225 placed cells in the final database | sign-off |
-| Outline | frozen 324.0 x 162.0 um (52,488 um2), 48% at the floorplan | 48.03% at the floorplan; 50.2% in the final database with macros and taps | floorplan check, sign-off |
-| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations; 600,010 um of wire, nothing above M7; LVS passes; the kit deck finds no judged marker on 113 of 561 windows | sign-off |
-| SLVT share | at most 25% of cells | 4.6% of the placed cells | floorplan check |
-| Paths from a port to a macro pin or a port | none | none in either mode at placement | `make port-paths` in `make ci` |
-| Scan enable slew | Liberty limit 0.32 ns | electrical check passes: worst slew 0.310 ns at FF, on a logic pin; the scan enable tree is 279 buffers in 6 levels | sign-off; [the tree](runs/11-scan-enable-tree.rst) |
-| Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD (8.34 mV of 0.7 V), 1.13% on VSS; power 71.4 mW at TT, an estimate | sign-off |
-| Bit-exact against the model | every output | every cleaned subcarrier, coefficient read-back and AXI response, nine runs at W = 4 and 8 | bench |
-| Cancellation with the edge correction | | -22.6 dB at G = 64 against -14.6 dB without | `model/test_channels.py` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95% (default draw); survivors 7 and 98 | sign-off; [run 10](runs/10-mutant-survivors.rst) |
-| Line and branch coverage | 90% each | 99.6% and 98.0% | sign-off |
-| Hand-off views read back | every item | every item but one: the SRAM cell in the GDS is empty | `make views-check` |
-| `make signoff`, empty build | under 4 hours | missed: 4.3 hours (15,369 s) with the sign-off run, 67 minutes of it the ECO stage | run 15 |
+| Target | Limit | Release 1.0 (run 15) | Release 1.1 (run 16) | Source |
+|---|---|---|---|---|
+| Coefficient access, presented to an idle control port | answered within a bounded time | no bound while a cancelled burst stops short | within 19,201 core cycles at W = 4, 23,553 at W = 8; longest seen 11,888 (`axi` run) | interface document; bench assertion in every run |
+| Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all nine bench runs | 4 cycles in all twelve bench runs | bench, sign-off goals |
+| Three transforms of a window, from its descriptor | at most 19,296 cycles | 15,173 in the sustained run (16,220 worst) | 15,173 | bench, sign-off goals |
+| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | setup +7.7 ps in func, +6.28 ns in shift | setup +11.1 ps in func, +6.27 ns in shift | sign-off |
+| Hold, every corner | 0 ps; 5 ps at FF for the top | +10.8 ps at FF in both modes, +21.9 at TT, +32.3 at SS | +13.4 ps at FF in both modes, +21.8 at TT, +33.2 at SS | sign-off |
+| Size | ceiling 100,000 cells | 76,020 after synthesis; 86,225 placed cells | 75,715 after resynthesis; 86,387 placed cells | sign-off |
+| Frozen layout | no cell of 1.0 moved or removed; pins, outline, M8 and M9 kept | - | frozen check passes: 162 cells added, none moved or removed, 47 given SLVT twins, 36,883 of 86,896 nets rerouted | sign-off frozen check |
+| Outline | frozen 324.0 x 162.0 um (52,488 um2) | 48.03% at the floorplan; 50.2% final | the same outline and abstract (`views/echo_canceller.lef`) | sign-off rebuilt check |
+| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations; LVS passes; the kit deck finds no judged marker on 113 of 561 windows | 0 router violations, LVS and the DRC deck pass; every signal net routed again by the ECO | sign-off |
+| SLVT share | at most 25% of cells | 4.6% of the placed cells | 4.6% (4,010 of 86,385) | floorplan check |
+| Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD, 1.13% on VSS; 71.4 mW at TT, an estimate | 1.19% on VDD, 1.13% on VSS; 71.4 mW at TT, an estimate | sign-off |
+| Bit-exact against the model | every output | every cleaned subcarrier, coefficient read-back and AXI response, nine runs | the same, twelve runs, with stalled bursts, the limit against a late subcarrier, a tag change and both resets | bench |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; survivors 7 and 98 | 96.7% and 90.0%; survivors 7, 96 and 99 | sign-off |
+| Line and branch coverage, the design's own bench | 90% each | 99.6% and 97.3% (98.0% with the W = 8 runs) | 99.6% and 97.3% (98.0% with the W = 8 runs) | sign-off |
+| Hand-off views read back | every item | every item but the empty SRAM cell | every item but the empty SRAM cell; the abstract equals release 1.0's | `make views-check` |
+| `make signoff`, empty build | under 4 hours | missed: 4.3 hours | not measured: run 16 ran its steps one by one | run 15, run 16 |
 
 ## Status
 
 RTL: frozen at b20ddad, changed once after freeze at 964ea4b, because run
 08's slack report showed the reset port driving coefficient SRAM pins through
-logic ([runs/09](runs/09-reset-to-sram.rst)).
+logic ([runs/09](runs/09-reset-to-sram.rst)). Release 1.1 changes the
+function once more, as patches in `eco/access_bound/` on a copy of the tree,
+because a burst that stopped short held every coefficient access without
+bound (the design review, R31). `rtl/`, `tb/`, `model/`, `tests/`, `flow/`
+and `constraints/` stay as release 1.0 has them, so `make views` still
+rebuilds release 1.0.
 
-Closed in run 15 ([runs/15](runs/15-release.rst)): from an empty build
-folder in a fresh clone of commit 17ef35c, every stage of `make signoff`
-runs to GDS and the views, and the sign-off command ends `SIGNOFF PASS
-echo_canceller` with `--record` and with `--release`. Every check of the
-sign-off command passes or has nothing to judge, `signoff/pending` is empty,
-and the floorplan check, the scan shift through all 16 chains and the
-four-state reset check pass. Hold at FF is +10.8 ps in both modes, over
-the 5 ps that a top timing six instances needs. The port path check finds
-no path from a port to a macro pin or a port. Global route predicts routed
-setup within 5.3 ps with the fitted wire values
-([runs/12](runs/12-route-correlation.rst)) and repairs hold to margins set
-from the routed loss at flip-flops and SRAM inputs
-([runs/14](runs/14-empty-build-signoff.rst)); the scan enable is a designed
-buffer tree ([runs/11](runs/11-scan-enable-tree.rst)); the ECO repairs on
-parasitics and stops on a wire-load fallback. Mutant survivors 18 and 101
-are caught by the bench's SRAM activity checks
-([runs/10](runs/10-mutant-survivors.rst)). The hand-off views are read
-back as a top would read them, and the integration notes
-([doc/integration.rst](doc/integration.rst)) give run 15's figures.
+Closed for release 1.0 in run 15 ([runs/15](runs/15-release.rst)): from an
+empty build folder in a fresh clone of commit 17ef35c, every stage runs to
+GDS and the views, and the sign-off command ends `SIGNOFF PASS
+echo_canceller` with `--record` and with `--release`. Run 16 rebuilt it in
+this tree with the same figures (setup +7.7 ps, hold +10.8 ps, 57 cells in
+its ECO).
+
+Closed for release 1.1 in run 16 ([runs/16](runs/16-access-bound-eco.rst)):
+
+* Bench: every coefficient access is answered within the bound of the
+  interface document in all twelve runs (longest 11,888 cycles, in `axi`),
+  with bursts stopped after their 1st, 1,000th and 2,047th subcarrier, the
+  limit against a late subcarrier, a tag change, a core reset and a control
+  reset, and every output bit-exact against the patched model. The earlier
+  runs give release 1.0's output except where the limit acts: in `lost` a
+  burst of 6,141 cycles is ended by the limit, and in `resetaccess` five
+  passing bursts are counted in `BURST_LENGTH_ERRORS`.
+* Sign-off: `SIGNOFF PASS echo_canceller_access_bound`, with equivalence of
+  the ECO's netlist with the resynthesized patched RTL, the frozen check
+  against release 1.0's final database, the rebuilt abstract, setup +11.1
+  ps and hold +13.4 ps at FF in both modes.
+* The floorplan check, the scan shift through all 16 chains and the
+  four-state reset check pass on the ECO's database and netlist.
+* The integration notes give the changes at the ports by group and corner
+  (Changes from release 1.0).
 
 Open:
 
-* `make signoff` from an empty build took 4.3 hours, against the 4-hour
-  target. The hold repair at global route leaves one endpoint
-  (`core_rst_n_q`, behind the `rst_n` port) at 1.9 ps, and a second call
-  of the repair in the same session inserts nothing, so the ECO repairs it
-  and routes the whole block again (43 minutes). The cause of the second
-  call's refusal is not traced. The stages ran about 30% faster on run
-  15's machine than on run 14's, where the same stages took 6.1 hours.
-* The sign-off command refuses `--record` and `--release` in one run, so
-  `make signoff FLOW_SIGNOFF_ARGS="--record --release"` ends with status 1
-  after its stages and own checks; a release takes the two sign-off runs
-  after `make signoff`, as run 15 made them.
-* The ECO routes the whole block again when it changes anything. Routing
-  only the changed nets was tried and each of the router's first passes
-  still took about as long as a full one ([runs/12](runs/12-route-correlation.rst)).
-* The ECO's own timing and the flow's final report read hold at
-  `core_rst_n_q` about 7 ps apart on the same routed database, because each
-  picks its own register near the mean clock arrival as the reference of
-  the `rst_n` budget ([runs/15](runs/15-release.rst)). Not changed.
-* `make views-check` fails on one item: the kit has no layout for the SRAM,
-  so its cell in the GDS is empty.
-* Mutant 98 (a transpose slot loaded in idle cycles) survives, since no port
-  or macro pin shows it and sign-off refuses a bench that looks inside the
-  design; 7 is equivalent. An RTL build with random initial values stops at
-  time 0 on an assertion in the canceller (``canceller.sv:755``), which the
-  bench does not use.
+* Release 1.1's release run, from a fresh clone with an empty build, has
+  not been made, so release 1.1 is not yet released.
+* The ECO routes the whole block again (36,883 nets rerouted). Routing only
+  the changed nets met 907,080 violations in the router's first pass and
+  ran out of memory ([runs/16](runs/16-access-bound-eco.rst)).
+* The ECO adds 160 cells where resynthesis spends 47 on the change, because
+  it cannot reach the terms that synthesis shares inside release 1.0's
+  logic; its bound on added cells is its own size and 40 repair buffers.
+* The 13 new flip-flops went to two scan chains, so a pattern loads in 533
+  shift cycles instead of 523.
+* `make signoff` from an empty build took 4.3 hours for release 1.0 alone in
+  run 15, against the 4-hour target; run 16's rebuild of release 1.0 took
+  2.9 hours to its views on this machine, and the 1.1 ECO, threshold swap
+  and views another 67 minutes (4,037 s). The hold repair at global route leaves one
+  endpoint (`core_rst_n_q`) at 1.9 ps and a second call inserts nothing,
+  so release 1.0's ECO routes the whole block again; the cause is not traced.
+* The sign-off command refuses `--record` and `--release` in one run, so a
+  release takes its sign-off runs after `make signoff`.
+* Release 1.0's ECO and its final report read hold at `core_rst_n_q` about
+  7 ps apart, because each picks its own reference register for the `rst_n`
+  budget ([runs/15](runs/15-release.rst)). Not changed.
+* `make views-check` fails on one item in both releases: the kit has no
+  layout for the SRAM, so its cell in the GDS is empty.
+* Mutant 98 of release 1.0 (99 in 1.1's draw, a transpose slot loaded in
+  idle cycles) survives, since no port or macro pin shows it; 7 is
+  equivalent. In 1.1, mutant 96 (bit 3 of the burst age inverted in its
+  increment) survives: the age is read only through bit 12, which the
+  mutant never changes, so no test can catch it, but the sign-off's proof
+  does not decide it. An RTL build with random initial values stops at
+  time 0 on an assertion in the canceller (`canceller.sv:755`).
 * `make rc-compare` does not judge the drivers that its parasitic
   annotation reports as unannotated.
-* A cancelled burst that stops short of 2,048 subcarriers with no tag change
-  holds coefficient access from the control port until the next subcarrier,
-  another tag or a core reset; the interface document states this.
 
-## Release
+## Releases
 
 Release 1.0 is commit 17ef35c (RTL 964ea4b), made by run 15
 ([runs/15](runs/15-release.rst)) from a fresh clone with an empty build
-folder: `make signoff`, then `signoff run signoff/echo_canceller.toml
---record` and `signoff run signoff/echo_canceller.toml --release` on its
-final database, then `make views-check` on its views. The block is signed
-off: the release run ended `SIGNOFF PASS echo_canceller`. The views are
-those that `make views` writes from that run's final database. They are
-not in the repository, and `make signoff` at the release commit rebuilds
-them. `make views-check` on them fails only on the empty SRAM cell, which
-the kit does not lay out.
+folder, and signed off: the release run ended `SIGNOFF PASS
+echo_canceller`. You rebuild it at any later commit too with `make views`,
+since its RTL and flow stay as released, and sign it off with `signoff run
+signoff/echo_canceller.toml`. Its abstract is `views/echo_canceller.lef`.
+
+Release 1.1 is main from commit ff91a64 on, whose flow run 16 ran: release 1.0 and the access bound, made by run 16
+as an ECO on release 1.0's final database. Run 16 signed it off on this build: `signoff run signoff/echo_canceller_access_bound.toml --record` ended `SIGNOFF PASS echo_canceller_access_bound`, and release 1.0's configuration passed beside it on the rebuilt database. You rebuild it with
+`make access-bound-eco` after `make views`, and `make signoff` builds and
+signs off both releases. Its release run, from a fresh clone at its commit
+with `make signoff` and `signoff run --release` on both configurations, has
+not been made.
 
 ## Using the repository
 
@@ -127,12 +151,15 @@ NumPy, and the ASAP7 kit of the flow's platform. `.ci/run` installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, sign-off of lock, design, bench, mutants and coverage, and the flow through global placement with `signoff --early`, the floorplan check and the port path check |
+| `make ci` | the test command: model tests, unit benches, sign-off of lock, design, bench, mutants and coverage for release 1.0 and for release 1.1 side by side, and the flow through global placement with `signoff --early`, the floorplan check and the port path check |
 | `make model-test` | bit-exact model, bank check, channel and convergence tests |
 | `make unit` | the unit benches of the engine, canceller, tracker and control port |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place place-done cts grt route final eco trim views` | the flow stages, each rerun only when the content of its inputs changes; every stage runs on 12 threads (`FLOW_CORES`), so that a run repeats exactly |
-| `make signoff` | every stage to GDS, the views, the sign-off command and the project's own checks; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.0's stages to GDS and views, its sign-off in the background while the 1.1 ECO runs, then 1.1's sign-off, and the project's own checks on both final databases; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make access-bound-source`, `access-bound-synth`, `access-bound-eco` | release 1.1: the patched copy of the tree in `build/access_bound/src` with its bench cases, its resynthesis with the released script, and the ECO, threshold swap and views on release 1.0's final database |
+| `make functions` | the function groups of both sign-off configurations side by side |
+| `make views-lef` | writes `views/echo_canceller.lef` from release 1.0's views |
 | `make port-paths` | lists every path from a port to a macro pin or to a port, in both modes, and fails on any (placed database) |
 | `make rc-compare` | global-route estimate against the routed extraction, as RST tables |
 | `make views-check`, `make views-check-fails` | reads the hand-off views back as a top would, and shows the check failing on damaged copies |
@@ -145,6 +172,8 @@ Build results go to `build/`, which is not part of the repository.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
+| `eco/access_bound/` | release 1.1: model, RTL and bench patches, the ECO script, its make rules and pictures |
+| `views/` | release 1.0's LEF abstract, which every release must keep |
 | `rtl/` | SystemVerilog, one module per file; `twiddle_rom.svh` is generated |
 | `model/` | bit-exact model, bank check, channel and convergence tests, case generator |
 | `tb/`, `tests/` | the testbench and the project's SRAM model; generated cases; unit benches |
