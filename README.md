@@ -50,7 +50,7 @@ is still to be made.
 | Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD, 1.13% on VSS; 71.4 mW at TT, an estimate | 1.19% on VDD, 1.13% on VSS; 71.4 mW at TT, an estimate | sign-off |
 | Bit-exact against the model | every output | every cleaned subcarrier, coefficient read-back and AXI response, nine runs | the same, twelve runs, with stalled bursts, the limit against a late subcarrier, a tag change and both resets | bench |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; survivors 7 and 98 | 96.7% and 90.0%; survivors 7, 96 and 99 | sign-off |
-| Line and branch coverage, the design's own bench | 90% each | 99.6% and 97.3% (98.0% with the W = 8 runs) | 99.6% and 97.3% (98.0% with the W = 8 runs) | sign-off |
+| Line and branch coverage, the design's own bench | 90% each | 99.6% and 97.3% (98.0% with the W = 8 runs; run 16's reading, where run 15 quoted only the 98.0%) | 99.6% and 97.3% (98.0% with the W = 8 runs) | sign-off |
 | Hand-off views read back | every item | every item but the empty SRAM cell | every item but the empty SRAM cell; the abstract equals release 1.0's | `make views-check` |
 | `make signoff`, empty build | under 4 hours | missed: 4.3 hours | not measured: run 16 ran its steps one by one | run 15, run 16 |
 
