@@ -59,8 +59,10 @@ views-lef: views
 
 # Full sign-off of both releases: every stage to GDS and the views, the 1.1 ECO, both sign-off runs and the
 # project's own checks on both final databases
-# Release 1.0's sign-off runs in the background on the threads that the ECO leaves, and the 1.1 sign-off
-# follows the ECO. With --record they run one after the other, since both write runs/signoff.csv. The reset
+# Release 1.0's sign-off starts once the ECO is routed, since the ECO's detailed router takes up to 36 GB
+# of the machine's 47, and runs in the background on the threads that the threshold swap, the views and
+# the 1.1 sign-off leave. With --record the two sign-off runs go one after the other, since both write
+# runs/signoff.csv; FLOW_SIGNOFF_ARGS=--release makes both of them release runs. The reset
 # check also runs on the ECO's final netlist, because the ECO changes logic by hand. A failing step does not
 # stop the later ones, so that one run shows every miss.
 SIGNOFF_OUT = build/signoff
@@ -86,11 +88,14 @@ signoff:
 	$(MAKE) --no-print-directory views
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	log=$(SIGNOFF_OUT)/echo_canceller.log; \
+	eco=0; \
+	$(MAKE) --no-print-directory access-bound-eco-route || { eco=1; failed="$$failed access-bound-eco"; }; \
 	echo "signoff: release 1.0 on $(SIGNOFF_SIDE_JOBS) threads in the background, log in $$log"; \
 	signoff run $(FLOW_SIGNOFF) -j $(SIGNOFF_SIDE_JOBS) -D results=$(FLOW_BUILD)/results/asap7/echo_canceller/base \
 	  --out $(SIGNOFF_OUT)/echo_canceller $(FLOW_SIGNOFF_ARGS) > $$log 2>&1 & release10=$$!; \
-	eco=0; \
-	$(MAKE) --no-print-directory access-bound-eco || { eco=1; failed="$$failed access-bound-eco"; }; \
+	if [ $$eco -eq 0 ]; then \
+	  $(MAKE) --no-print-directory access-bound-eco || { eco=1; failed="$$failed access-bound-eco"; }; \
+	fi; \
 	waited=0; \
 	if [ -n "$(SIGNOFF_RECORD)" ]; then \
 	  echo "signoff: waiting for release 1.0's sign-off, which records first"; \

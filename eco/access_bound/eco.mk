@@ -129,8 +129,13 @@ ACCESS_BOUND_VIEW_SESSIONS = mkdir -p $(ACCESS_BOUND_VIEWS) && \
 	$(ACCESS_BOUND_VIEW) VIEW=liberty VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_typical && \
 	$(ACCESS_BOUND_VIEW) VIEW=liberty VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_fast
 
-access-bound-eco: access-bound-synth views
+# The ECO's own stage, routing included, apart from the threshold swap and views, so that make signoff can
+# keep other runs off the machine while its detailed router holds up to 36 GB
+.PHONY: access-bound-eco-route
+access-bound-eco-route: access-bound-synth views
 	$(call access_bound_stage,eco,$(FLOW_STAMPS)/views.hash $(ACCESS_BOUND_FLOW)/stamps/synth.hash,echo '$(ACCESS_BOUND_ECO)' && sha256sum $(ACCESS_BOUND_ECO_INPUTS),$(ACCESS_BOUND_RESULTS)/6_final.gds,$(ACCESS_BOUND_ECO))
+
+access-bound-eco: access-bound-eco-route
 	$(call access_bound_stage,trim,$(ACCESS_BOUND_STAMPS)/eco.hash,echo '$(ACCESS_BOUND_TRIM)' && sha256sum $(FLOW_TRIM_INPUTS),$(ACCESS_BOUND_FINAL)/6_final.gds,$(ACCESS_BOUND_TRIM))
 	$(call access_bound_stage,views,$(ACCESS_BOUND_STAMPS)/trim.hash,echo '$(ACCESS_BOUND_VIEW_SESSIONS)' && sha256sum $(FLOW_VIEWS_INPUTS),$(ACCESS_BOUND_VIEWS)/echo_canceller_fast.lib,$(ACCESS_BOUND_VIEW_SESSIONS))
 

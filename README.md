@@ -156,7 +156,7 @@ NumPy, and the ASAP7 kit of the flow's platform. `.ci/run` installs the rest.
 | `make unit` | the unit benches of the engine, canceller, tracker and control port |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place place-done cts grt route final eco trim views` | the flow stages, each rerun only when the content of its inputs changes; every stage runs on 12 threads (`FLOW_CORES`), so that a run repeats exactly |
-| `make signoff` | release 1.0's stages to GDS and views, its sign-off in the background while the 1.1 ECO runs, then 1.1's sign-off, and the project's own checks on both final databases; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.0's stages to GDS and views, the 1.1 ECO up to its routed database, then release 1.0's sign-off in the background while the ECO's threshold swap, views and 1.1's sign-off run, and the project's own checks on both final databases; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `FLOW_SIGNOFF_ARGS=--release` makes both sign-off runs release runs |
 | `make access-bound-source`, `access-bound-synth`, `access-bound-eco` | release 1.1: the patched copy of the tree in `build/access_bound/src` with its bench cases, its resynthesis with the released script, and the ECO, threshold swap and views on release 1.0's final database |
 | `make functions` | the function groups of both sign-off configurations side by side |
 | `make views-lef` | writes `views/echo_canceller.lef` from release 1.0's views |
