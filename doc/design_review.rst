@@ -271,4 +271,5 @@ runs are named by their ``+test`` argument; model tests by their file in
        document, Registers). Made as an ECO on release 1.0's routed database.
      - bench runs ``stall``, ``stalledge`` and ``stalltag`` of release 1.1,
        with the bound asserted in every run; ``model/test_bursts.py``;
-       equivalence of the ECO's netlist with the patched RTL (sign-off)
+       equivalence of the ECO's netlist with the patched RTL (sign-off,
+       runs 16 and 17)

@@ -37,6 +37,8 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 16  1.0 rebuilt, final          964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
 16  1.1 ECO, whole block routed  3d9a427      GDS            -7.5     -34       +13.4  0         -         -
 16  1.1 ECO, threshold swap      3d9a427      GDS            +11.1    0         +13.4  0         0 deck    11,076 cells only
+17  1.1 release, 1.0 final      964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
+17  1.1 release, 1.1 final      3d9a427      GDS            +11.1    0         +13.4  0         0 deck    11,076 cells only
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
@@ -45,7 +47,8 @@ Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``08-signoff-after-eco.rst``, ``09-reset-to-sram.rst``,
 ``10-mutant-survivors.rst``, ``11-scan-enable-tree.rst``,
 ``12-route-correlation.rst``, ``13-closure-signoff.rst``,
-``14-empty-build-signoff.rst``, ``15-release.rst``, ``16-access-bound-eco.rst``. Records 11 and 12
+``14-empty-build-signoff.rst``, ``15-release.rst``, ``16-access-bound-eco.rst``,
+``17-release-1.1.rst``. Records 11 and 12
 describe changes whose results are run 13's. The commit of a row is its RTL's;
 run 07 ran the flow of commit 199be6e, run 08 that of commit 9a79c2a, and run
 13 the flows of commits b115ef8 to 465d4ac, as its record gives; run 14 ran the
@@ -53,7 +56,9 @@ flow of commit 1329c53 and run 15, the release run, that of commit 17ef35c,
 each from an empty build. Run 16 rebuilt release 1.0 with the flow of
 commit 2f67fd1 and made release 1.1, whose RTL is 964ea4b with the patch of
 commit 3d9a427, with the flow of commit ff91a64 (``16-access-bound-eco.rst``);
-the hold of its ECO row is the ECO's own figure at FF. The hold of run 15's global route and routed base
+the hold of its ECO row is the ECO's own figure at FF. Run 17, the release
+run of release 1.1, ran the flow of commit 2b53787 from an empty build and
+repeated run 16's figures. The hold of run 15's global route and routed base
 rows is the flow's own figure, the worst over both corners (at
 ``core_rst_n_q``), where run 14's is
 the FF figure of ``make rc-compare``. The DRC count of run 06 is the kit deck's, on

@@ -30,12 +30,14 @@ of the tracker orange and of the control port purple; other cells grey.
 Release 1.0's figures are those of run 15, its release run: `make signoff`
 from an empty build folder in a fresh clone of commit 17ef35c (RTL 964ea4b),
 then `signoff run --record` and `signoff run --release` on its final
-database, all on 12 threads. Release 1.1's are those of run 16
-([runs/16](runs/16-access-bound-eco.rst)), which rebuilt release 1.0 in this
-tree and made the ECO on it. Run 16 is not a release run; 1.1's release run
-is still to be made.
+database, all on 12 threads. Release 1.1's are those of run 17
+([runs/17](runs/17-release-1.1.rst)), its release run: `make signoff
+FLOW_SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone of
+commit 2b53787, which rebuilt release 1.0, made the ECO on it and signed off
+both, on 12 threads. Run 17 repeated every figure of run 16
+([runs/16](runs/16-access-bound-eco.rst)), which brought the ECO up.
 
-| Target | Limit | Release 1.0 (run 15) | Release 1.1 (run 16) | Source |
+| Target | Limit | Release 1.0 (run 15) | Release 1.1 (run 17) | Source |
 |---|---|---|---|---|
 | Coefficient access, presented to an idle control port | answered within a bounded time | no bound while a cancelled burst stops short | within 19,201 core cycles at W = 4, 23,553 at W = 8; longest seen 11,888 (`axi` run) | interface document; bench assertion in every run |
 | Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all nine bench runs | 4 cycles in all twelve bench runs | bench, sign-off goals |
@@ -50,9 +52,9 @@ is still to be made.
 | Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD, 1.13% on VSS; 71.4 mW at TT, an estimate | 1.19% on VDD, 1.13% on VSS; 71.4 mW at TT, an estimate | sign-off |
 | Bit-exact against the model | every output | every cleaned subcarrier, coefficient read-back and AXI response, nine runs | the same, twelve runs, with stalled bursts, the limit against a late subcarrier, a tag change and both resets | bench |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; survivors 7 and 98 | 96.7% and 90.0%; survivors 7, 96 and 99 | sign-off |
-| Line and branch coverage, the design's own bench | 90% each | 99.6% and 97.3% (98.0% with the W = 8 runs; run 16's reading, where run 15 quoted only the 98.0%) | 99.6% and 97.3% (98.0% with the W = 8 runs) | sign-off |
+| Line and branch coverage, the design's own bench | 90% each | 99.6% and 97.3% (98.0% with the W = 8 runs; run 16's reading, where run 15 quoted only the 98.0%) | 99.6% and 98.0% in the release run (1,208 of 1,213 lines, 434 of 443 branches; 1.0's configuration 1,200 of 1,205 and 430 of 439); run 16 read 97.3% of branches without the W = 8 runs | sign-off |
 | Hand-off views read back | every item | every item but the empty SRAM cell | every item but the empty SRAM cell; the abstract equals release 1.0's | `make views-check` |
-| `make signoff`, empty build | under 4 hours | missed: 4.3 hours | not measured: run 16 ran its steps one by one | run 15, run 16 |
+| `make signoff`, empty build | under 4 hours | missed: 4.3 hours | missed: 4.3 hours (15,484 s) for both releases, release 1.0 rebuilt included | run 15, run 17 |
 
 ## Status
 
@@ -72,7 +74,9 @@ echo_canceller` with `--record` and with `--release`. Run 16 rebuilt it in
 this tree with the same figures (setup +7.7 ps, hold +10.8 ps, 57 cells in
 its ECO).
 
-Closed for release 1.1 in run 16 ([runs/16](runs/16-access-bound-eco.rst)):
+Closed for release 1.1 in run 17 ([runs/17](runs/17-release-1.1.rst)), its
+release run, with the same figures as run 16
+([runs/16](runs/16-access-bound-eco.rst)):
 
 * Bench: every coefficient access is answered within the bound of the
   interface document in all twelve runs (longest 11,888 cycles, in `axi`),
@@ -82,7 +86,9 @@ Closed for release 1.1 in run 16 ([runs/16](runs/16-access-bound-eco.rst)):
   runs give release 1.0's output except where the limit acts: in `lost` a
   burst of 6,141 cycles is ended by the limit, and in `resetaccess` five
   passing bursts are counted in `BURST_LENGTH_ERRORS`.
-* Sign-off: `SIGNOFF PASS echo_canceller_access_bound`, with equivalence of
+* Sign-off: `SIGNOFF PASS echo_canceller_access_bound` with `--release`, and
+  `SIGNOFF PASS echo_canceller` with `--release` on the rebuilt release 1.0,
+  with equivalence of
   the ECO's netlist with the resynthesized patched RTL, the frozen check
   against release 1.0's final database, the rebuilt abstract, setup +11.1
   ps and hold +13.4 ps at FF in both modes.
@@ -93,8 +99,6 @@ Closed for release 1.1 in run 16 ([runs/16](runs/16-access-bound-eco.rst)):
 
 Open:
 
-* Release 1.1's release run, from a fresh clone with an empty build, has
-  not been made, so release 1.1 is not yet released.
 * The ECO routes the whole block again (36,883 nets rerouted). Routing only
   the changed nets met 907,080 violations in the router's first pass and
   ran out of memory ([runs/16](runs/16-access-bound-eco.rst)).
@@ -104,13 +108,17 @@ Open:
 * The 13 new flip-flops went to two scan chains, so a pattern loads in 533
   shift cycles instead of 523.
 * `make signoff` from an empty build took 4.3 hours for release 1.0 alone in
-  run 15, against the 4-hour target; run 16's rebuild of release 1.0 took
-  2.9 hours to its views on this machine, and the 1.1 ECO, threshold swap
-  and views another 67 minutes (4,037 s). The hold repair at global route leaves one
+  run 15 and 4.3 hours (15,484 s) for both releases in run 17, against the
+  4-hour target: release 1.0's stages to its views took 2.7 hours, the 1.1
+  ECO 43 minutes, and release 1.0's sign-off on 3 threads beside the 1.1
+  steps 47 minutes ([runs/17](runs/17-release-1.1.rst)). The hold repair at global route leaves one
   endpoint (`core_rst_n_q`) at 1.9 ps and a second call inserts nothing,
   so release 1.0's ECO routes the whole block again; the cause is not traced.
-* The sign-off command refuses `--record` and `--release` in one run, so a
-  release takes its sign-off runs after `make signoff`.
+* The sign-off command refuses `--record` and `--release` in one run, so
+  `make signoff` makes release runs or record runs, not both.
+* In run 17 the clone had no locked limits beside it, so `make signoff`'s
+  two sign-off runs gave `lock` as not applicable; `signoff run --release`
+  ran again on both final databases with the limits beside the clone.
 * Release 1.0's ECO and its final report read hold at `core_rst_n_q` about
   7 ps apart, because each picks its own reference register for the `rst_n`
   budget ([runs/15](runs/15-release.rst)). Not changed.
@@ -135,12 +143,17 @@ echo_canceller`. You rebuild it at any later commit too with `make views`,
 since its RTL and flow stay as released, and sign it off with `signoff run
 signoff/echo_canceller.toml`. Its abstract is `views/echo_canceller.lef`.
 
-Release 1.1 is main from commit ff91a64 on, whose flow run 16 ran: release 1.0 and the access bound, made by run 16
-as an ECO on release 1.0's final database. Run 16 signed it off on this build: `signoff run signoff/echo_canceller_access_bound.toml --record` ended `SIGNOFF PASS echo_canceller_access_bound`, and release 1.0's configuration passed beside it on the rebuilt database. You rebuild it with
-`make access-bound-eco` after `make views`, and `make signoff` builds and
-signs off both releases. Its release run, from a fresh clone at its commit
-with `make signoff` and `signoff run --release` on both configurations, has
-not been made.
+Release 1.1 is commit 2b53787: release 1.0 and the access bound, made as an
+ECO on release 1.0's final database (RTL 964ea4b with the patches of
+`eco/access_bound/`). Run 17 ([runs/17](runs/17-release-1.1.rst)) made it
+from a fresh clone with an empty build folder with `make signoff
+FLOW_SIGNOFF_ARGS=--release`, and signed it off: `SIGNOFF PASS
+echo_canceller_access_bound` with `--release`, and release 1.0's
+configuration passed with `--release` beside it on the rebuilt database;
+both `--release` runs passed again with the locked limits compared.
+You rebuild it with `make access-bound-eco` after `make views`, and `make
+signoff` builds and signs off both releases. Its abstract is release 1.0's,
+`views/echo_canceller.lef`.
 
 ## Using the repository
 
