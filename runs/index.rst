@@ -31,14 +31,14 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 14  empty build, global route    964ea4b      global route   +15.4    0         +4.0   0         -         -
 14  empty build, routed base     964ea4b      GDS            +10.1    0         +1.1   0         -         -
 14  empty build, final           964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
-15  release, global route       964ea4b      global route   +15.4    0         +1.9   0         -         -
+15  release, global route        964ea4b      global route   +15.4    0         +1.9   0         -         -
 15  release, routed base         964ea4b      GDS            +10.1    0         -1.4   0         -         -
 15  release, final               964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
-16  1.0 rebuilt, final          964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
+16  1.0 rebuilt, final           964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
 16  1.1 ECO, whole block routed  3d9a427      GDS            -7.5     -34       +13.4  0         -         -
 16  1.1 ECO, threshold swap      3d9a427      GDS            +11.1    0         +13.4  0         0 deck    11,076 cells only
-17  1.1 release, 1.0 final      964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
-17  1.1 release, 1.1 final      3d9a427      GDS            +11.1    0         +13.4  0         0 deck    11,076 cells only
+17  1.1 release, 1.0 final       964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
+17  1.1 release, 1.1 final       3d9a427      GDS            +11.1    0         +13.4  0         0 deck    11,076 cells only
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
