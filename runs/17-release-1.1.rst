@@ -164,6 +164,10 @@ What failed or was not run
   had none beside it; step 2 stands in for that comparison.
 * ``make views-check`` fails on the empty SRAM cell in both releases' GDS.
 * ``make rc-compare`` and ``make pictures`` were not run.
+* The release runs read 98.0% of branches for release 1.1, the figure that
+  run 16 read with the W = 8 runs, though the sign-off command's help says
+  that an extra bench does not count at a release; run 16 read 97.3%
+  without them. Why the two agree was not traced.
 * The items that run 16 left open stay open: the ECO routes the whole block
   again, it adds 160 cells where resynthesis spends 47, the longest scan
   chain grows to 533, and mutant 96 survives.
