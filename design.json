@@ -27,7 +27,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=edge0", "+test=lost", "+test=corereset", "+test=refstress",
-                 "+test=axi", "+test=timeout", "+test=w8", "+test=resetaccess"]
+                 "+test=axi", "+test=timeout", "+test=w8", "+test=resetaccess", "+test=stall", "+test=stalledge",
+                 "+test=stalltag"]
   },
   "spec": "doc/specification.rst",
   "model": "model/echo_model.py",

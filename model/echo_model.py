@@ -6,6 +6,8 @@ N = 2048
 STEP_BASE = 11
 EDGE_LENGTHS = (0, 16, 32, 64, 128)
 RADIX4_SPANS = (2048, 512, 128, 32, 8)
+BURST_SPAN = 4096
+BURST_LIMIT = BURST_SPAN + 1
 
 
 def rne(z, q):
@@ -237,3 +239,99 @@ def unpack_word(w):
     i = (w >> 16) & 0xFFFF
     q = w & 0xFFFF
     return i - ((i & 0x8000) << 1), q - ((q & 0x8000) << 1)
+
+
+# Bursts of received subcarriers
+
+class Burst:
+    def __init__(self, tag, start):
+        self.tag = tag
+        self.start = start
+        self.last = start
+        self.end = None
+        self.ended_by = None
+        self.members = []
+
+
+class Run:
+    def __init__(self, tag, start):
+        self.tag = tag
+        self.start = start
+        self.count = 0
+        self.long = False
+
+
+def split_bursts(subcarriers, resets=()):
+    # subcarriers holds (edge, tag) of every accepted subcarrier in time order, resets the first low edge of
+    # each core reset. A burst ends with its 2,048th subcarrier, at a tag change, at a core reset, or at the
+    # limit, BURST_LIMIT edges after its first subcarrier, and each end by the limit is a length error. A run
+    # of one tag ends as a burst did before the limit existed. It is a length error of its own when it spans
+    # more than BURST_SPAN edges while no limit has fallen inside it, and it is what the timing condition
+    # judges, so that a late subcarrier does not count as a new start.
+    resets = sorted(resets)
+    bursts = []
+    runs = []
+    errors = []
+    burst = None
+    run = None
+    previous = None
+
+    def finish(end, cause):
+        nonlocal burst
+        burst.end = end
+        burst.ended_by = cause
+        burst = None
+
+    for position, (time, tag) in enumerate(subcarriers):
+        if previous is not None and time <= previous:
+            raise ValueError(f"subcarrier {position} is not later than the one before")
+        reset = next((r for r in resets if (previous is None or r > previous) and r <= time), None)
+
+        # End by a reset or by the limit, a reset or a tag change in the cycle of the limit winning
+        if burst is not None:
+            limit = burst.start + BURST_LIMIT
+            if reset is not None and reset <= limit:
+                finish(reset, "reset")
+            elif limit < time or (limit == time and tag == burst.tag):
+                finish(limit, "limit")
+                errors.append(limit)
+                if run is not None:
+                    run.long = True
+        if reset is not None:
+            run = None
+
+        # End by a tag change
+        if burst is not None and burst.tag != tag:
+            finish(time, "tag")
+        if run is not None and run.tag != tag:
+            run = None
+
+        # Start or extend the burst and the run
+        if burst is None:
+            burst = Burst(tag, time)
+            bursts.append(burst)
+        if run is None:
+            run = Run(tag, time)
+            runs.append(run)
+        elif not run.long and time > run.start + BURST_SPAN:
+            run.long = True
+            errors.append(time)
+        burst.members.append(position)
+        burst.last = time
+        run.count += 1
+        previous = time
+        if len(burst.members) == N:
+            finish(time, "count")
+        if run.count == N:
+            run = None
+
+    # Close the last burst
+    if burst is not None:
+        limit = burst.start + BURST_LIMIT
+        reset = next((r for r in resets if r > previous), None)
+        if reset is not None and reset <= limit:
+            finish(reset, "reset")
+        else:
+            finish(limit, "limit")
+            errors.append(limit)
+    return bursts, runs, errors

@@ -8,7 +8,7 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-SCRIPTS = [("test_transform.py",), ("test_arithmetic.py",), ("test_bank_check.py",),
+SCRIPTS = [("test_transform.py",), ("test_arithmetic.py",), ("test_bank_check.py",), ("test_bursts.py",),
            ("test_convergence.py",), ("test_channels.py", "--quick")]
 
 passed = failed = 0

@@ -40,6 +40,7 @@ module boundary_tracker (
   input  logic             burst_end,
   input  logic [7:0]       burst_end_tag,
   input  logic             burst_end_cancelled,
+  input  logic             burst_expires,
 
   input  logic [7:0]       edge_length,
   output logic [9:0][15:0] counter_values
@@ -453,6 +454,9 @@ module boundary_tracker (
   end
 
   // Follow the received bursts for the length condition
+  // A burst that the canceller ends at the limit is counted there, and its
+  // run of one tag is marked long so that a late subcarrier is not counted
+  // again. The mark is kept also when a run begins in that cycle.
   always_ff @(posedge clk) begin
     tap_valid <= rx_valid & port_rst_n;
     if (rx_valid) begin
@@ -469,10 +473,12 @@ module boundary_tracker (
       stream_long <= 1'b0;
     end else if (stream_begins) begin
       stream_active <= 1'b1;
-      stream_long <= 1'b0;
-    end else if (tap_valid) begin
-      stream_active <= stream_index != LAST_INDEX;
-      stream_long <= stream_long | stream_too_long;
+      stream_long <= burst_expires;
+    end else begin
+      if (tap_valid) begin
+        stream_active <= stream_index != LAST_INDEX;
+      end
+      stream_long <= stream_long | stream_too_long | burst_expires;
     end
   end
 
@@ -558,7 +564,7 @@ module boundary_tracker (
       counter_values[WINDOWS_TIMED_OUT] <= saturating_add(counter_values[WINDOWS_TIMED_OUT], 2'(timed_out_event));
       counter_values[DESCRIPTORS_DROPPED] <= saturating_add(counter_values[DESCRIPTORS_DROPPED], 2'(descriptor_lost));
       counter_values[LEAD_ERRORS] <= saturating_add(counter_values[LEAD_ERRORS], 2'(lead_event));
-      counter_values[BURST_LENGTH_ERRORS] <= saturating_add(counter_values[BURST_LENGTH_ERRORS], 2'(stream_too_long));
+      counter_values[BURST_LENGTH_ERRORS] <= saturating_add(counter_values[BURST_LENGTH_ERRORS], 2'(stream_too_long | burst_expires));
       counter_values[BURST_TIMING_ERRORS] <= saturating_add(counter_values[BURST_TIMING_ERRORS], 2'(watch_expired));
       if (owner_done & (transform_cycles > counter_values[TRANSFORM_CYCLES])) begin
         counter_values[TRANSFORM_CYCLES] <= transform_cycles;

@@ -24,6 +24,7 @@ module canceller (
   output logic              burst_end,
   output logic [7:0]        burst_end_tag,
   output logic              burst_end_cancelled,
+  output logic              burst_expires,
 
   output logic              spec_rd_valid,
   output logic [10:0]       spec_rd_index,
@@ -84,11 +85,13 @@ module canceller (
   logic        current_cancelled;
   logic        current_updating;
   logic [3:0]  burst_step;
+  logic [12:0] burst_age;
 
   logic        tag_changed;
   logic        starts;
   logic        ends_by_tag;
   logic        ends_by_count;
+  logic        ends_by_age;
   logic [10:0] index;
   logic        releases;
   logic        owner_matches;
@@ -233,13 +236,16 @@ module canceller (
   // Classify the burst
   // An end that releases the owner window closes it at once, because the
   // tracker's flush comes later than a burst that starts in the same cycle.
+  // A burst that has not ended 4,096 cycles after its first subcarrier ends
+  // in the next cycle, so that a stalled burst cannot hold the coefficients.
   always_comb begin
     tag_changed = receive_tag != current_tag;
-    starts = receive_valid & (~in_burst | tag_changed);
+    ends_by_age = in_burst & burst_age[12];
+    starts = receive_valid & (~in_burst | tag_changed | ends_by_age);
     ends_by_tag = receive_valid & in_burst & tag_changed;
     index = starts ? 11'd0 : burst_count;
     ends_by_count = receive_valid & (index == 11'd2047);
-    releases = (ends_by_tag | ends_by_count) & (8'(current_tag - owner_tag) < 8'd128);
+    releases = (ends_by_tag | ends_by_count | ends_by_age) & (8'(current_tag - owner_tag) < 8'd128);
     owner_matches = owner_prepared & queue_ready & ~flush & ~releases & (owner_tag == receive_tag);
     cancels = starts ? owner_matches : current_cancelled;
     updates = starts ? (owner_matches & ~freeze) : current_updating;
@@ -255,14 +261,29 @@ module canceller (
       burst_end <= 1'b0;
     end else begin
       burst_start <= starts;
-      burst_end <= ends_by_tag | ends_by_count;
+      burst_end <= ends_by_tag | ends_by_count | ends_by_age;
       if (receive_valid) begin
         in_burst <= ~ends_by_count;
         current_cancelled <= cancels;
         current_updating <= updates;
+      end else if (ends_by_age) begin
+        in_burst <= 1'b0;
       end
     end
   end
+
+  // Count the age of the burst
+  // The count is 0 in the cycle after the first subcarrier is classified, so
+  // bit 12 is set where a subcarrier taken 4,097 edges after it is classified.
+  always_ff @(posedge clk) begin
+    if (starts)
+      burst_age <= 13'd0;
+    else
+      burst_age <= burst_age + 13'd1;
+  end
+
+  // Report an end by the limit, unless another tag ends the burst in that cycle
+  assign burst_expires = ends_by_age & ~ends_by_tag;
 
   // Report burst events
   // An end caused by a tag change comes in the same cycle as the next start.
@@ -304,7 +325,7 @@ module canceller (
       classify_end <= 1'b0;
     end else begin
       classify_update <= receive_valid & updates;
-      classify_end <= ends_by_tag & current_updating;
+      classify_end <= (ends_by_tag | ends_by_age) & current_updating;
     end
   end
 

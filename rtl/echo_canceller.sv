@@ -77,6 +77,7 @@ module echo_canceller #(
   logic              burst_end;
   logic [7:0]        burst_end_tag;
   logic              burst_end_cancelled;
+  logic              burst_expires;
 
   logic              spec_rd_valid;
   logic [10:0]       spec_rd_index;
@@ -176,6 +177,7 @@ module echo_canceller #(
     .burst_end(burst_end),
     .burst_end_tag(burst_end_tag),
     .burst_end_cancelled(burst_end_cancelled),
+    .burst_expires(burst_expires),
     .spec_rd_valid(spec_rd_valid),
     .spec_rd_index(spec_rd_index),
     .spec_rd_s(spec_rd_s),
@@ -229,6 +231,7 @@ module echo_canceller #(
     .burst_end(burst_end),
     .burst_end_tag(burst_end_tag),
     .burst_end_cancelled(burst_end_cancelled),
+    .burst_expires(burst_expires),
     .edge_length(edge_length),
     .counter_values(counter_values)
   );

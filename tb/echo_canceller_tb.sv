@@ -2,6 +2,10 @@
 
 `include "activity_checks.sv"
 
+`ifndef ECHO_CASE_DIR
+`define ECHO_CASE_DIR "tests/cases/"
+`endif
+
 module echo_canceller_tb;
 
   localparam int MAX_REFERENCE = 131072;
@@ -14,6 +18,23 @@ module echo_canceller_tb;
   localparam int RESET_EDGES = 16;
   localparam int CHECK_FROM = 8;
   localparam int ACCESS_LIMIT = 40000;
+
+  // Bound on the wait of a coefficient access
+  // Coefficients are held from the first prefetch of a window, at least one
+  // set of 18 passes after its descriptor, to the last write-back of its
+  // burst, which starts by the time-out and ends by the limit. The 40 cycles
+  // cover the request's way to the core, the write-back drain, the access
+  // itself, its answer on ctl_clk, and an access abandoned by a control reset
+  // that goes ahead of it.
+`ifdef ECHO_ENGINE_WIDTH
+  localparam int ENGINE_WIDTH = `ECHO_ENGINE_WIDTH;
+`else
+  localparam int ENGINE_WIDTH = 4;
+`endif
+  localparam int PREPARED_CYCLES = ENGINE_WIDTH == 8 ? 5224 : 9576;
+  localparam int TIMEOUT_CYCLES = 24640;
+  localparam int LIMIT_CYCLES = 4097;
+  localparam int ACCESS_BOUND = TIMEOUT_CYCLES + LIMIT_CYCLES - PREPARED_CYCLES + 40;
   localparam int ERROR_LIMIT = 30;
 
   localparam int FLAG_WRITE = 32'h001;
@@ -194,6 +215,8 @@ module echo_canceller_tb;
   int read_hold = 0;
   logic [1:0] held_response = '0;
   logic [31:0] held_data = '0;
+  int longest_wait = -1;
+  int longest_access = -1;
 
   function automatic string hex_name(string name);
     return {directory, "/", name};
@@ -233,7 +256,7 @@ module echo_canceller_tb;
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
     end
-    directory = {"tests/cases/", test_name};
+    directory = {`ECHO_CASE_DIR, test_name};
     foreach (names[i]) begin
       if (!file_present(hex_name(names[i]))) begin
         $display("BENCH FAIL: %s is missing", hex_name(names[i]));
@@ -353,6 +376,25 @@ module echo_canceller_tb;
     accesses_done++;
   endfunction
 
+  // Hold every coefficient access to the bound on its wait
+  // The wait counts core cycles from the edge at which the access is first
+  // presented to an idle port to the edge at which its response is first seen.
+  function automatic void record_wait(int index, int started);
+    int wait_cycles;
+    if (!access_address(index)[15]) begin
+      return;
+    end
+    wait_cycles = edge_index - started;
+    if (wait_cycles > longest_wait) begin
+      longest_wait = wait_cycles;
+      longest_access = index;
+    end
+    if (wait_cycles > ACCESS_BOUND) begin
+      fail($sformatf("%s waited %0d cycles for its response, over the bound of %0d", access_text(index),
+                     wait_cycles, ACCESS_BOUND));
+    end
+  endfunction
+
   // Start the next access, or a write and read pair
   function automatic void start_access(int index);
     int flags;
@@ -424,6 +466,9 @@ module echo_canceller_tb;
     axi_rready = 1'b1;
     if (ctl_rst_n && edge_index >= RESET_EDGES + 2) begin
       if (axi_bvalid === 1'b1) begin
+        if (write_access >= 0 && write_hold == 0) begin
+          record_wait(write_access, write_started);
+        end
         if (write_access < 0 || !aw_done || !w_done) begin
           fail("write response without a write");
         end else if ((access_flags(write_access) & FLAG_HOLD) != 0 && write_hold < HOLD_CYCLES) begin
@@ -436,12 +481,20 @@ module echo_canceller_tb;
         end else begin
           finish_access(write_access, axi_bresp, '0);
           write_access = -1;
+
+          // The read of a pair is presented to an idle port only now
+          if (read_access >= 0 && !ar_done) begin
+            read_started = edge_index;
+          end
         end
       end else if (write_access >= 0 && write_hold > 0) begin
         fail($sformatf("%s dropped axi_bvalid before axi_bready", access_text(write_access)));
         write_access = -1;
       end
       if (axi_rvalid === 1'b1) begin
+        if (read_access >= 0 && read_hold == 0) begin
+          record_wait(read_access, read_started);
+        end
         if (read_access < 0 || !ar_done) begin
           fail("read response without a read");
         end else if ((access_flags(read_access) & FLAG_HOLD) != 0 && read_hold < HOLD_CYCLES) begin
@@ -677,6 +730,12 @@ module echo_canceller_tb;
       end else begin
         $display("FIGURE transform_cycles %0d", transform_figure);
       end
+    end
+    if (longest_access < 0) begin
+      fail("no coefficient access was answered");
+    end else begin
+      $display("coefficient access: longest wait %0d cycles, %s, bound %0d", longest_wait,
+               access_text(longest_access), ACCESS_BOUND);
     end
     errors += activity_result::report();
     if (errors != 0) begin

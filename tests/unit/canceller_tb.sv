@@ -25,7 +25,7 @@ module canceller_tb;
   logic [79:0]  commands [0:COMMAND_LIMIT-1];
   logic [127:0] operations [0:OPERATION_LIMIT-1];
   logic [39:0]  expected [0:EXPECTED_LIMIT-1];
-  logic [33:0]  events [0:EVENT_LIMIT-1];
+  logic [35:0]  events [0:EVENT_LIMIT-1];
   logic [63:0]  spectra [0:WINDOW_LIMIT*2048-1];
 
   int command_total;
@@ -59,6 +59,7 @@ module canceller_tb;
   logic              burst_end;
   logic [7:0]        burst_end_tag;
   logic              burst_end_cancelled;
+  logic              burst_expires;
   logic              spec_rd_valid;
   logic [10:0]       spec_rd_index;
   logic [31:0]       spec_rd_s;
@@ -98,6 +99,7 @@ module canceller_tb;
     .burst_end(burst_end),
     .burst_end_tag(burst_end_tag),
     .burst_end_cancelled(burst_end_cancelled),
+    .burst_expires(burst_expires),
     .spec_rd_valid(spec_rd_valid),
     .spec_rd_index(spec_rd_index),
     .spec_rd_s(spec_rd_s),
@@ -224,6 +226,8 @@ module canceller_tb;
   logic        release_now;
   logic [4:0]  release_history;
   logic        cancelled_active;
+  logic        expires_before;
+  int          limit_ends;
   logic        timeout_line;
   logic        timeout_now;
   op_state_t   op_state;
@@ -272,6 +276,8 @@ module canceller_tb;
     owner_live = 1'b0;
     release_history = 5'd0;
     cancelled_active = 1'b0;
+    expires_before = 1'b0;
+    limit_ends = 0;
     timeout_line = 1'b0;
     timeout_now = 1'b0;
     op_state = OP_IDLE;
@@ -332,14 +338,28 @@ module canceller_tb;
     end
 
     // Check the burst events, an end before a start
+    // burst_expires comes one cycle ahead of the end that it causes. An end
+    // marked 3 may be missing, because a core reset can cut its burst first.
+    expires_before <= burst_expires === 1'b1;
     begin
       int pointer;
       pointer = event_pointer;
       if (reset_cycles >= 4 && burst_end === 1'b1) begin
         if (pointer >= event_total || events[pointer][9:0] !== {2'b00, burst_end_cancelled, burst_end_tag})
           fail($sformatf("burst end tag %02x cancelled %b, expected event %03x", burst_end_tag, burst_end_cancelled, events[pointer]));
+        else if (events[pointer][35:34] == 2'd0 && expires_before)
+          fail($sformatf("burst end tag %02x follows burst_expires, expected an end without the limit", burst_end_tag));
+        else if (events[pointer][35:34] != 2'd0 && events[pointer][35:34] != 2'd2 && !expires_before)
+          fail($sformatf("burst end tag %02x without burst_expires, expected an end by the limit", burst_end_tag));
+        if (expires_before)
+          limit_ends <= limit_ends + 1;
         pointer = pointer + 1;
+      end else if (reset_cycles >= 4 && expires_before && rst_n_q) begin
+        fail("burst_expires without a burst end");
       end
+      if (reset_cycles >= 4 && burst_start === 1'b1 && pointer < event_total && events[pointer][35:34] == 2'd3
+          && events[pointer][9] == 1'b0)
+        pointer = pointer + 1;
       if (reset_cycles >= 4 && burst_start === 1'b1) begin
         if (pointer >= event_total || events[pointer][9:0] !== {2'b01, burst_cancelled, burst_tag})
           fail($sformatf("burst start tag %02x cancelled %b, expected event %03x", burst_tag, burst_cancelled, events[pointer]));
@@ -514,6 +534,8 @@ module canceller_tb;
           fail($sformatf("%0d cleaned subcarriers, expected %0d", expected_pointer, expected_total));
         if (event_pointer != event_total)
           fail($sformatf("%0d burst events, expected %0d", event_pointer, event_total));
+        if (limit_ends == 0)
+          fail("no burst ended by the limit");
         if (burst_writes < writes_minimum || burst_writes > writes_maximum)
           fail($sformatf("%0d row write-backs in the last cancelled burst, expected %0d to %0d",
                          burst_writes, writes_minimum, writes_maximum));
@@ -521,6 +543,7 @@ module canceller_tb;
                  expected_pointer, event_pointer, cancelled_bursts, partial_bursts, next_op);
         $display("queue ready at most %0d cycles after its window was prepared, %0d row write-backs, %0d slipped row reads",
                  ready_cycles, updater_writes, slipped_reads);
+        $display("%0d bursts ended by the limit", limit_ends);
         if (errors == 0) begin
           $display("BENCH PASS");
         end else begin

@@ -12,6 +12,13 @@ import echo_model as model  # noqa: E402
 
 N = 2048
 READY_CYCLES = 64
+LIMIT = model.BURST_LIMIT
+
+# How a burst end shows on burst_expires
+BY_TAG = 0
+BY_LIMIT = 1
+EITHER = 2
+UNSEEN_OR_LIMIT = 3
 
 
 def at_or_before(a, b):
@@ -54,6 +61,8 @@ class Scenario:
                        step=self.step, freeze=self.freeze, op=0, op_index=0, sync=int(sync), timeout=int(timeout))
         if timeout:
             self.time_out()
+        if rst_n:
+            self.expire(rx)
         if self.op_flag is not None:
             command["op"] = 1
             command["op_index"] = self.op_flag
@@ -78,8 +87,19 @@ class Scenario:
             self.cycle()
 
     def sync(self):
+        # A sync waits for the accesses, so the age of a burst across it is unknown
+        if self.burst is not None:
+            self.burst["synced"] = True
         self.cycle(sync=True)
         self.idle(4)
+
+    def expire(self, rx):
+        burst = self.burst
+        if burst is None or burst["synced"]:
+            return
+        age = len(self.commands) - burst["line"]
+        if age >= LIMIT and (rx is None or rx[0] == burst["tag"]):
+            self.end_burst(BY_LIMIT)
 
     # Window owner
     def prepare(self, window, tag):
@@ -132,10 +152,12 @@ class Scenario:
     # Received subcarriers
     def receive(self, tag, data):
         burst = self.burst
+        if burst is not None and burst["synced"] and tag == burst["tag"]:
+            raise ValueError(f"subcarrier of tag {tag:02x} after a sync may or may not start a burst")
         starts = burst is None or tag != burst["tag"]
         if starts:
             if burst is not None:
-                self.end_burst()
+                self.end_burst(EITHER if burst["synced"] else BY_TAG)
             owner = self.owner
             cancelled = (owner is not None and not owner["used"] and owner["tag"] == tag
                          and len(self.commands) - owner["line"] >= READY_CYCLES)
@@ -144,8 +166,8 @@ class Scenario:
             self.burst = burst = dict(tag=tag, count=0, cancelled=cancelled,
                                       updating=cancelled and not self.freeze, step=self.step,
                                       window=owner["window"] if cancelled else None, received=[],
-                                      event=len(self.events))
-            self.events.append([1, int(cancelled), tag, 0, 0])
+                                      event=len(self.events), line=len(self.commands), synced=False)
+            self.events.append([1, int(cancelled), tag, 0, 0, BY_TAG])
         k = burst["count"]
         y = np.array([model.unpack_word(data)], dtype=np.int64)
         if burst["cancelled"]:
@@ -158,7 +180,7 @@ class Scenario:
             self.expected.append((tag, data))
         burst["count"] = k + 1
         if burst["count"] == N:
-            self.end_burst()
+            self.end_burst(BY_TAG)
 
     def count_cases(self, coefficient, spectrum, received):
         c_i, c_q = (int(v) for v in coefficient)
@@ -185,9 +207,11 @@ class Scenario:
         self.cases["saturated coefficients"] += int(np.sum((unsaturated < -32768) | (unsaturated > 32767)))
         return indices, updated
 
-    def end_burst(self):
+    def end_burst(self, how):
         burst = self.burst
-        self.events.append([0, int(burst["cancelled"]), burst["tag"], 0, 0])
+        if burst["synced"] and burst["updating"]:
+            raise ValueError(f"updating burst of tag {burst['tag']:02x} is open across a sync")
+        self.events.append([0, int(burst["cancelled"]), burst["tag"], 0, 0, how])
         if burst["updating"] and burst["received"]:
             indices, updated = self.burst_updates(burst)
             self.coefficients[indices] = updated
@@ -198,6 +222,12 @@ class Scenario:
 
     def reset(self):
         burst = self.burst
+
+        # A burst left open across a sync may have reached its limit before the reset
+        if burst is not None and burst["synced"]:
+            if burst["cancelled"]:
+                raise ValueError(f"cancelled burst of tag {burst['tag']:02x} is open across a sync")
+            self.events.append([0, 0, burst["tag"], 0, 0, UNSEEN_OR_LIMIT])
         if burst is not None and burst["updating"] and burst["received"]:
             indices, updated = self.burst_updates(burst)
             for index, value in zip(indices, updated):
@@ -256,8 +286,8 @@ class Scenario:
                 stream.write(f"{tag << 32 | int(data):010x}\n")
         with open(os.path.join(folder, "events.hex"), "w") as stream:
             stream.write(header)
-            for kind, cancelled, tag, least, most in self.events:
-                stream.write(f"{most << 22 | least << 10 | kind << 9 | cancelled << 8 | tag:09x}\n")
+            for kind, cancelled, tag, least, most, how in self.events:
+                stream.write(f"{how << 34 | most << 22 | least << 10 | kind << 9 | cancelled << 8 | tag:09x}\n")
         with open(os.path.join(folder, "spectra.hex"), "w") as stream:
             stream.write(header)
             for spectrum, residual in self.windows:
@@ -474,6 +504,56 @@ def build(scenario):
     s.idle(30)
     s.send_burst(0xA0, 200)
     s.idle(30)
+    s.sync()
+
+    # Stalled burst ended by the limit, with a subcarrier at 4,096 cycles and a late one at 4,097
+    print("bursts ended by the limit")
+    window = s.add_window(limit=2048)
+    s.step = 4
+    s.prepare(window, 0xC0)
+    s.idle(70)
+    s.send_burst(0xC0, 999, gap_probability=0.05)
+    start = s.burst["line"]
+    s.add_op(True, 999, 0x01230456)
+    s.cycle()
+    s.add_op(False, 998)
+    s.cycle()
+    s.idle(start + model.BURST_SPAN - len(s.commands))
+    s.cycle(rx=(0xC0, 0x00450067))
+    s.cycle(rx=(0xC0, 0x00890012))
+    s.send_burst(0xC0, 20)
+    s.idle(LIMIT)
+    s.read_back([996, 997, 998, 999, 1000])
+    s.sync()
+
+    # Stalled burst of one subcarrier, then a core reset in the cycle of its limit
+    window = s.add_window()
+    s.freeze = 1
+    s.prepare(window, 0xD0)
+    s.idle(70)
+    s.send_burst(0xD0, 1)
+    s.add_op(False, 0, abandon=True)
+    s.cycle()
+    s.idle(s.burst["line"] + LIMIT - len(s.commands))
+    s.cycle(rx=(0xD0, 0x00000001), rst_n=0)
+    s.cycle(rst_n=0)
+    s.freeze = 0
+    s.idle(10)
+    s.sync()
+
+    # Stalled cancelled burst, then another tag in the cycle of its limit, which ends it by the tag
+    print("tag change in the cycle of the limit")
+    window = s.add_window()
+    s.step = 5
+    s.prepare(window, 0xD8)
+    s.idle(70)
+    s.send_burst(0xD8, 300, gap_probability=0.05)
+    s.add_op(True, 299, 0x00560078)
+    s.cycle()
+    s.idle(s.burst["line"] + LIMIT - len(s.commands))
+    s.send_burst(0xD9, 8)
+    s.read_back([296, 297, 298, 299, 300])
+    s.idle(20)
     s.sync()
 
     # Tag wrap and a full matched burst with gaps

@@ -39,6 +39,7 @@ module tracker_tb;
   logic             burst_end = 1'b0;
   logic [7:0]       burst_end_tag = '0;
   logic             burst_end_cancelled = 1'b0;
+  logic             burst_expires = 1'b0;
   logic [7:0]       edge_length = 8'd64;
   logic [9:0][15:0] counter_values;
 
@@ -693,6 +694,61 @@ module tracker_tb;
     send_descriptor(8'd78, 0);
     wait_cycles(10);
     check_counter(8, 8, "BURST_TIMING_ERRORS");
+
+    // The canceller raises burst_expires in the cycle that classifies a
+    // subcarrier taken 4,097 edges after the first of its burst
+    $display("tracker_tb: bursts ended by the limit");
+    reset_core(2);
+    send_subcarriers(8'd90, 1, 1);
+    wait_cycles(4097);
+    burst_expires <= 1'b1;
+    step();
+    burst_expires <= 1'b0;
+    wait_cycles(3);
+    check_counter(7, 1, "BURST_LENGTH_ERRORS");
+    send_subcarriers(8'd90, 10, 100);
+    wait_cycles(3);
+    check_counter(7, 1, "BURST_LENGTH_ERRORS after late subcarriers of the run");
+    send_subcarriers(8'd91, 2048, 1);
+    wait_cycles(3);
+    check_counter(7, 1, "BURST_LENGTH_ERRORS after a run of 2,048");
+
+    // A run that begins in the cycle of a limit starts marked long, so only
+    // its own limit counts it again
+    rx_valid <= 1'b1;
+    rx_tag <= 8'd91;
+    step();
+    rx_valid <= 1'b0;
+    burst_expires <= 1'b1;
+    step();
+    burst_expires <= 1'b0;
+    wait_cycles(3);
+    check_counter(7, 2, "BURST_LENGTH_ERRORS with a run that begins at the limit");
+    wait_cycles(4200);
+    send_subcarriers(8'd91, 1, 1);
+    wait_cycles(3);
+    check_counter(7, 2, "BURST_LENGTH_ERRORS after a late subcarrier of the run that began at the limit");
+    burst_expires <= 1'b1;
+    step();
+    burst_expires <= 1'b0;
+    wait_cycles(3);
+    check_counter(7, 3, "BURST_LENGTH_ERRORS at the limit of the run that began at the limit");
+    reset_core(2);
+
+    // Begin a run one cycle after a limit, which leaves it unmarked
+    burst_expires <= 1'b1;
+    rx_valid <= 1'b1;
+    rx_tag <= 8'd92;
+    step();
+    burst_expires <= 1'b0;
+    rx_valid <= 1'b0;
+    wait_cycles(3);
+    check_counter(7, 1, "BURST_LENGTH_ERRORS with a run that begins after the limit");
+    wait_cycles(4200);
+    send_subcarriers(8'd92, 1, 1);
+    wait_cycles(3);
+    check_counter(7, 2, "BURST_LENGTH_ERRORS of the run that began after the limit");
+    reset_core(2);
 
     $display("tracker_tb: burst cut by a core reset");
     send_subcarriers(8'd80, 100, 1);

@@ -58,102 +58,65 @@ both, on 12 threads. Run 17 repeated every figure of run 16
 
 ## Status
 
-RTL: frozen at b20ddad, changed once after freeze at 964ea4b, because run
-08's slack report showed the reset port driving coefficient SRAM pins through
-logic ([runs/09](runs/09-reset-to-sram.rst)). Release 1.1 changes the
-function once more, as patches in `eco/access_bound/` on a copy of the tree,
-because a burst that stopped short held every coefficient access without
-bound (the design review, R31). `rtl/`, `tb/`, `model/`, `tests/`, `flow/`
-and `constraints/` stay as release 1.0 has them, so `make views` still
-rebuilds release 1.0.
+The tree now holds release 1.1's function as its own: the model, RTL,
+testbench and cases that release 1.1 applied as patches to a copy of release
+1.0 are folded in, and the testbench is release 1.1's, which the
+specification's locked files hold. Every bench run passes bit-exact on the
+folded tree, with latency 4 and 15,173 transform cycles as in run 17. Work
+on release 1.2 (power recovery, the specification's Power section) starts
+from this tree. No routed database of the folded tree exists yet, so the
+flow figures in the table above are release 1.0's and 1.1's.
 
-Closed for release 1.0 in run 15 ([runs/15](runs/15-release.rst)): from an
-empty build folder in a fresh clone of commit 17ef35c, every stage runs to
-GDS and the views, and the sign-off command ends `SIGNOFF PASS
-echo_canceller` with `--record` and with `--release`. Run 16 rebuilt it in
-this tree with the same figures (setup +7.7 ps, hold +10.8 ps, 57 cells in
-its ECO).
-
-Closed for release 1.1 in run 17 ([runs/17](runs/17-release-1.1.rst)), its
-release run, with the same figures as run 16
-([runs/16](runs/16-access-bound-eco.rst)):
-
-* Bench: every coefficient access is answered within the bound of the
-  interface document in all twelve runs (longest 11,888 cycles, in `axi`),
-  with bursts stopped after their 1st, 1,000th and 2,047th subcarrier, the
-  limit against a late subcarrier, a tag change, a core reset and a control
-  reset, and every output bit-exact against the patched model. The earlier
-  runs give release 1.0's output except where the limit acts: in `lost` a
-  burst of 6,141 cycles is ended by the limit, and in `resetaccess` five
-  passing bursts are counted in `BURST_LENGTH_ERRORS`.
-* Sign-off: `SIGNOFF PASS echo_canceller_access_bound` with `--release`, and
-  `SIGNOFF PASS echo_canceller` with `--release` on the rebuilt release 1.0,
-  with equivalence of
-  the ECO's netlist with the resynthesized patched RTL, the frozen check
-  against release 1.0's final database, the rebuilt abstract, setup +11.1
-  ps and hold +13.4 ps at FF in both modes.
-* The floorplan check, the scan shift through all 16 chains and the
-  four-state reset check pass on the ECO's database and netlist.
-* The integration notes give the changes at the ports by group and corner
-  (Changes from release 1.0).
+Closed for release 1.0 in run 15 ([runs/15](runs/15-release.rst)) and for
+release 1.1 in run 17 ([runs/17](runs/17-release-1.1.rst)), each a release
+run from an empty build folder in a fresh clone of its commit that ended
+`SIGNOFF PASS` with `--release`. Release 1.1 was made as an ECO on release
+1.0's final database (R31 of the design review).
 
 Open:
 
-* The ECO routes the whole block again (36,883 nets rerouted). Routing only
-  the changed nets met 907,080 violations in the router's first pass and
-  ran out of memory ([runs/16](runs/16-access-bound-eco.rst)).
-* The ECO adds 160 cells where resynthesis spends 47 on the change, because
-  it cannot reach the terms that synthesis shares inside release 1.0's
-  logic; its bound on added cells is its own size and 40 repair buffers.
-* The 13 new flip-flops went to two scan chains, so a pattern loads in 533
-  shift cycles instead of 523.
-* `make signoff` from an empty build took 4.3 hours for release 1.0 alone in
-  run 15 and 4.3 hours (15,484 s) for both releases in run 17, against the
-  4-hour target: release 1.0's stages to its views took 2.7 hours, the 1.1
-  ECO 43 minutes, and release 1.0's sign-off on 3 threads beside the 1.1
-  steps 47 minutes ([runs/17](runs/17-release-1.1.rst)). The hold repair at global route leaves one
-  endpoint (`core_rst_n_q`) at 1.9 ps and a second call inserts nothing,
-  so release 1.0's ECO routes the whole block again; the cause is not traced.
+* `make signoff` from an empty build took 4.3 hours in run 15 (release 1.0)
+  and in run 17 (both releases), against the 4-hour target. The hold repair
+  at global route leaves one endpoint (`core_rst_n_q`) at 1.9 ps and a
+  second call inserts nothing, so the flow's ECO routes the whole block
+  again; the cause is not traced.
 * The sign-off command refuses `--record` and `--release` in one run, so
   `make signoff` makes release runs or record runs, not both.
-* In run 17 the clone had no locked limits beside it, so `make signoff`'s
-  two sign-off runs gave `lock` as not applicable; `signoff run --release`
-  ran again on both final databases with the limits beside the clone.
-* Release 1.0's ECO and its final report read hold at `core_rst_n_q` about
-  7 ps apart, because each picks its own reference register for the `rst_n`
-  budget ([runs/15](runs/15-release.rst)). Not changed.
 * `make views-check` fails on one item in both releases: the kit has no
   layout for the SRAM, so its cell in the GDS is empty.
-* Mutant 98 of release 1.0 (99 in 1.1's draw, a transpose slot loaded in
-  idle cycles) survives, since no port or macro pin shows it; 7 is
-  equivalent. In 1.1, mutant 96 (bit 3 of the burst age inverted in its
-  increment) survives: the age is read only through bit 12, which the
-  mutant never changes, so no test can catch it, but the sign-off's proof
-  does not decide it. An RTL build with random initial values stops at
-  time 0 on an assertion in the canceller (`canceller.sv:755`).
+* Mutant 99 (a transpose slot loaded in idle cycles) survives, since no port
+  or macro pin shows it; 7 is equivalent. Mutant 96 (bit 3 of the burst age
+  inverted where the increment reads it) survives and is not decided by the
+  sign-off's proof. An RTL build with random initial values stops at time 0
+  on an assertion in the canceller (`canceller.sv:755`).
 * `make rc-compare` does not judge the drivers that its parasitic
   annotation reports as unannotated.
 
 ## Releases
 
-Release 1.0 is commit 17ef35c (RTL 964ea4b), made by run 15
-([runs/15](runs/15-release.rst)) from a fresh clone with an empty build
-folder, and signed off: the release run ended `SIGNOFF PASS
-echo_canceller`. You rebuild it at any later commit too with `make views`,
-since its RTL and flow stay as released, and sign it off with `signoff run
-signoff/echo_canceller.toml`. Its abstract is `views/echo_canceller.lef`.
+| Release | Commit | Made by | Signed off |
+|---|---|---|---|
+| 1.0 | 17ef35c (RTL 964ea4b) | run 15, flow from RTL | `SIGNOFF PASS echo_canceller` with `--release` |
+| 1.1 | 2b53787 | run 17, ECO on release 1.0's final database | `SIGNOFF PASS echo_canceller_access_bound` with `--release` |
 
-Release 1.1 is commit 2b53787: release 1.0 and the access bound, made as an
-ECO on release 1.0's final database (RTL 964ea4b with the patches of
-`eco/access_bound/`). Run 17 ([runs/17](runs/17-release-1.1.rst)) made it
-from a fresh clone with an empty build folder with `make signoff
-FLOW_SIGNOFF_ARGS=--release`, and signed it off: `SIGNOFF PASS
-echo_canceller_access_bound` with `--release`, and release 1.0's
-configuration passed with `--release` beside it on the rebuilt database;
-both `--release` runs passed again with the locked limits compared.
-You rebuild it with `make access-bound-eco` after `make views`, and `make
-signoff` builds and signs off both releases. Its abstract is release 1.0's,
-`views/echo_canceller.lef`.
+Every release keeps the abstract `views/echo_canceller.lef`. You rebuild a
+release from its own commit, in a clone with an empty build folder:
+
+```
+git clone <this repository> release && cd release
+git checkout 17ef35c            # release 1.0, or 2b53787 for release 1.1
+make signoff FLOW_SIGNOFF_ARGS=--release
+```
+
+At 17ef35c this builds and signs off release 1.0. At 2b53787 it rebuilds
+release 1.0, makes the 1.1 ECO on it and signs off both
+(`signoff/echo_canceller_access_bound.toml` is release 1.1's
+configuration). The specification's locked files now hold release 1.1's
+testbench, which neither commit has in `tb/`, so with the locked files
+beside the clone the `lock` check of those runs fails on
+`tb/echo_canceller_tb.sv`. Their release sign-off is therefore run with no
+locked files beside the clone, where `lock` does not apply, as CI runs, and
+every other check judges as at release.
 
 ## Using the repository
 
@@ -164,28 +127,26 @@ NumPy, and the ASAP7 kit of the flow's platform. `.ci/run` installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, sign-off of lock, design, bench, mutants and coverage for release 1.0 and for release 1.1 side by side, and the flow through global placement with `signoff --early`, the floorplan check and the port path check |
+| `make ci` | the test command: model tests, unit benches, sign-off of lock, design, bench, mutants and coverage, and the flow through global placement with `signoff --early`, the floorplan check and the port path check |
 | `make model-test` | bit-exact model, bank check, channel and convergence tests |
 | `make unit` | the unit benches of the engine, canceller, tracker and control port |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place place-done cts grt route final eco trim views` | the flow stages, each rerun only when the content of its inputs changes; every stage runs on 12 threads (`FLOW_CORES`), so that a run repeats exactly |
-| `make signoff` | release 1.0's stages to GDS and views, the 1.1 ECO up to its routed database, then release 1.0's sign-off in the background while the ECO's threshold swap, views and 1.1's sign-off run, and the project's own checks on both final databases; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `FLOW_SIGNOFF_ARGS=--release` makes both sign-off runs release runs |
-| `make access-bound-source`, `access-bound-synth`, `access-bound-eco` | release 1.1: the patched copy of the tree in `build/access_bound/src` with its bench cases, its resynthesis with the released script, and the ECO, threshold swap and views on release 1.0's final database |
-| `make functions` | the function groups of both sign-off configurations side by side |
-| `make views-lef` | writes `views/echo_canceller.lef` from release 1.0's views |
+| `make signoff` | every stage to GDS and the views, the sign-off run, and the project's own checks on the final database; `FLOW_SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `FLOW_SIGNOFF_ARGS=--release` makes it a release run |
+| `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
+| `make views-lef` | writes `views/echo_canceller.lef` from the built views (only where the abstract is meant to change) |
 | `make port-paths` | lists every path from a port to a macro pin or to a port, in both modes, and fails on any (placed database) |
 | `make rc-compare` | global-route estimate against the routed extraction, as RST tables |
 | `make views-check`, `make views-check-fails` | reads the hand-off views back as a top would, and shows the check failing on damaged copies |
 | `make pin-map` | the LEF's signal pins by edge, layer and port group, as an RST table; fails on a pin off the die edge |
 | `make pictures` | the routed layout, congestion and IR drop pictures of the last run |
-| `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases/` |
+| `python3 model/gen_cases.py` | writes the bench's cases in `tests/cases/`, which are committed |
 
 Build results go to `build/`, which is not part of the repository.
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `eco/access_bound/` | release 1.1: model, RTL and bench patches, the ECO script, its make rules and pictures |
 | `views/` | release 1.0's LEF abstract, which every release must keep |
 | `rtl/` | SystemVerilog, one module per file; `twiddle_rom.svh` is generated |
 | `model/` | bit-exact model, bank check, channel and convergence tests, case generator |
