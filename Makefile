@@ -25,6 +25,7 @@ unit:
 	bash tests/unit/run_canceller.sh
 	bash tests/unit/run_tracker.sh
 	bash tests/unit/run_control_port.sh
+	bash tests/unit/run_activity_checks.sh
 
 # Lock, design and bench
 bench:

@@ -9,11 +9,47 @@ package activity_result;
   longint stopped_reads = 0;
   int     prefetches = 0;
 
+  // Accesses and clock edges of each macro over the judged cycles
+  longint judged_cycles = 0;
+  longint macro_reads [macro_activity::MACROS] = '{default: 0};
+  longint macro_writes [macro_activity::MACROS] = '{default: 0};
+  longint macro_edges [macro_activity::MACROS] = '{default: 0};
+  longint idle_edges [macro_activity::MACROS] = '{default: 0};
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 10) begin
       $display("BENCH ERROR activity: %s", message);
     end
+  endfunction
+
+  // Name a macro by the level of its path that enrolled it (u_working_0)
+  function automatic string instance_name(int id);
+    string path = macro_activity::names[id];
+    string kind = (id < 4) ? "history_" : (id < 8) ? "working_" : "coefficient_";
+    string segment;
+    string name = "";
+    int    start = 0;
+    for (int position = 0; position <= path.len(); position++) begin
+      if (position == path.len() || path[position] == ".") begin
+        segment = path.substr(start, position - 1);
+        for (int offset = 0; offset + kind.len() <= segment.len(); offset++) begin
+          if (segment.substr(offset, offset + kind.len() - 1) == kind) begin
+            name = segment;
+          end
+        end
+        start = position + 1;
+      end
+    end
+
+    // Drop the marks of an escaped netlist name
+    if (name.len() > 0 && name[0] == "\\") begin
+      name = name.substr(1, name.len() - 1);
+    end
+    if (name.len() > 0 && name[name.len() - 1] == " ") begin
+      name = name.substr(0, name.len() - 2);
+    end
+    return (name.len() > 0) ? name : $sformatf("macro %0d", id);
   endfunction
 
   // Print the summary at the end of a run and return the number of errors
@@ -28,6 +64,11 @@ package activity_result;
     end
     $display("activity: %0d working macro reads, %0d in %0d spectrum pairs over %0d prefetches, %0d written back, %0d cut by a stop",
              working_reads, 2 * spectrum_pairs, spectrum_pairs, prefetches, engine_reads, stopped_reads);
+    for (int id = 0; id < macro_activity::MACROS; id++) begin
+      $display("activity: %s %0d reads %0d writes %0d edges %0d idle edges of %0d cycles, access duty %0.2f%%",
+               instance_name(id), macro_reads[id], macro_writes[id], macro_edges[id], idle_edges[id], judged_cycles,
+               (judged_cycles > 0) ? 100.0 * real'(macro_reads[id] + macro_writes[id]) / real'(judged_cycles) : 0.0);
+    end
     if (errors != 0) begin
       $display("activity: %0d errors", errors);
     end
@@ -37,6 +78,7 @@ package activity_result;
 endpackage
 
 // Judge every working macro read from the pins that the macro models record, half a cycle after each edge
+// A macro whose clock had no edge in a cycle is idle in it, whatever its pins hold.
 module macro_activity_check (
   input logic clk,
   input logic rst_n
@@ -44,6 +86,7 @@ module macro_activity_check (
 
   import activity_result::*;
 
+  localparam int MACROS = macro_activity::MACROS;
   localparam int FIRST_WORKING = 4;
   localparam int WRITE_DELAY = 18;
   localparam int SUM_LAG = 9;
@@ -65,6 +108,12 @@ module macro_activity_check (
   int     row_window [4][128];
   int     window = 1;
   bit     prefetching = 1'b0;
+
+  // Edge counts as last seen, and the chip enables presented for the coming edge
+  longint            seen_edges [MACROS] = '{default: 0};
+  bit [MACROS-1:0]   clocked = '0;
+  bit [MACROS-1:0]   accessed = '0;
+  bit [MACROS-1:0]   presented = '0;
 
   // Clear the counts here: gate-level runs fill uninitialised variables at random
   initial begin
@@ -117,6 +166,7 @@ module macro_activity_check (
   always @(negedge clk) begin
     int         slot;
     logic [7:0] address;
+    longint     moved;
 
     // Number the cycles as the testbench does
     cycle++;
@@ -133,12 +183,35 @@ module macro_activity_check (
       $display("activity: judging working macro reads from cycle %0d", cycle);
     end
 
+    // Take a macro as accessed only when its edge count moved in this cycle
+    if (judged_from >= 0) begin
+      judged_cycles++;
+    end
+    for (int id = 0; id < MACROS; id++) begin
+      moved = macro_activity::edges[id] - seen_edges[id];
+      seen_edges[id] = macro_activity::edges[id];
+      clocked[id] = moved != 0;
+      accessed[id] = clocked[id] && macro_activity::ce[id] === 1'b1;
+
+      // Count the macro's accesses and edges, and fail an access that got no edge
+      if (judged_from >= 0) begin
+        macro_reads[id] += longint'(accessed[id] && macro_activity::we[id] === 1'b0);
+        macro_writes[id] += longint'(accessed[id] && macro_activity::we[id] === 1'b1);
+        macro_edges[id] += moved;
+        idle_edges[id] += moved - longint'(accessed[id]);
+        if (presented[id] && !clocked[id]) begin
+          fail($sformatf("macro %0d: access in cycle %0d got no clock edge", id, cycle));
+        end
+      end
+
+      // Sample the chip enable for the coming edge
+      presented[id] = macro_activity::ce_now[id] === 1'b1;
+    end
+
     slot = int'(cycle % DEPTH);
     for (int macro = 0; macro < 4; macro++) begin
-      recent_read[slot][macro] = macro_activity::ce[FIRST_WORKING + macro] === 1'b1
-                               && macro_activity::we[FIRST_WORKING + macro] === 1'b0;
-      recent_write[slot][macro] = macro_activity::ce[FIRST_WORKING + macro] === 1'b1
-                                && macro_activity::we[FIRST_WORKING + macro] === 1'b1;
+      recent_read[slot][macro] = accessed[FIRST_WORKING + macro] && macro_activity::we[FIRST_WORKING + macro] === 1'b0;
+      recent_write[slot][macro] = accessed[FIRST_WORKING + macro] && macro_activity::we[FIRST_WORKING + macro] === 1'b1;
       recent_addr[slot][macro] = macro_activity::addr[FIRST_WORKING + macro];
     end
 

@@ -1,6 +1,6 @@
 // SRAM macro simulation model
 
-// Pins of each macro as it took them at its last clock edge, for the testbench's activity checks
+// Pins of each macro at its last clock edge, its edge count and its present chip enable, for the testbench's activity checks
 // Icarus runs only the four-state reset check, which needs no record, and crashes on the name search.
 `ifndef __ICARUS__
 package macro_activity;
@@ -12,6 +12,8 @@ package macro_activity;
   logic [MACROS-1:0] ce;
   logic [MACROS-1:0] we;
   logic [7:0]        addr [MACROS];
+  longint            edges [MACROS] = '{default: 0};
+  logic [MACROS-1:0] ce_now = '0;
   int                unknown = 0;
 
   // Number a macro from its instance name: history_N is 0 to 3, working_N 4 to 7, coefficient_N 8 and 9
@@ -44,6 +46,12 @@ package macro_activity;
     ce[id] = enable;
     we[id] = write;
     addr[id] = address;
+    edges[id]++;
+  endfunction
+
+  // Follow the chip enable between edges, since a gated macro has none in an idle cycle
+  function automatic void follow(int id, logic enable);
+    ce_now[id] = enable;
   endfunction
 
 endpackage
@@ -79,6 +87,15 @@ module fakeram_256x128 (
 
   initial begin
     activity_id = enrol($sformatf("%m"));
+    if (activity_id >= 0) begin
+      follow(activity_id, ce_in);
+    end
+  end
+
+  always @(ce_in) begin
+    if (activity_id >= 0) begin
+      follow(activity_id, ce_in);
+    end
   end
 
   always @(posedge clk) begin
