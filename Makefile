@@ -76,6 +76,16 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off and the project's checks passed"
 
+# Power of the final database by group, unit and register group, from a sign-off run's power check
+POWER_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/echo_canceller
+POWER_NETLIST ?= $(FLOW_FINAL)/6_final.v
+POWER_UNITS_OUT ?= build/power_units.rst
+
+.PHONY: power-units
+power-units:
+	$(PYTHON) checks/power_units.py --instances $(POWER_SIGNOFF_OUT)/power/instances.tsv \
+	  --report $(POWER_SIGNOFF_OUT)/report.json --netlist $(POWER_NETLIST) --out $(POWER_UNITS_OUT)
+
 # Scan shift and four-state reset checks, each also on a damaged copy
 own-checks: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
 
