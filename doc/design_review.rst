@@ -10,7 +10,10 @@ R17 to R21 from a second reading of the plan against the requirements.
 R22 to R28 come from run 08, the first sign-off of the whole flow, and changed
 the design or the flow after freeze; R29 and R30 are flow defects found
 before the release run. R31 changed the function after release 1.0, as
-release 1.1. Bench
+release 1.1. P1 to P4 come from the review of the release 1.2 plan (power
+recovery) by one reviewer with no part in it, and Q1 to Q5 from the review of
+its clock structure change, made the same way before the change's RTL was
+written. Bench
 runs are named by their ``+test`` argument; model tests by their file in
 ``model/``.
 
@@ -273,3 +276,77 @@ runs are named by their ``+test`` argument; model tests by their file in
        with the bound asserted in every run; ``model/test_bursts.py``;
        equivalence of the ECO's netlist with the patched RTL (sign-off,
        runs 16 and 17)
+   * - P1
+     - With the macro clocks gated, working macro 0 reads address 0 at a
+       prefetch and gets no edge in the next two cycles. The SRAM model's
+       record still shows that read, so the activity checks judge a read with
+       no partner and no write-back and fail on every burst.
+     - serious
+     - The model counts its own edges and the checks take a macro without an
+       edge in a cycle as idle, keeping every rule. A new rule fails an
+       access that gets no clock edge.
+     - ``tests/unit/run_activity_checks.sh`` (a read whose data is not used,
+       a row read five times in a window, a gate enabled a cycle late, each
+       failing); every bench run
+   * - P2
+     - The flow's SRAM clock step stops with FLW 202 on a macro clocked by
+       another net, and an ICGx1 driving the macro's 25 fF pin alone gives
+       187 ps of clock slew at TT against the 60 ps limit.
+     - serious
+     - The clock step places each SRAM's gate, sized to ICGx4, beside its
+       branch buffer and a BUFx8 beside the macro below it, in place of the
+       two stand-in buffers of release 1.1.
+     - the flow's clock report per macro at SS and FF; the clocks check
+   * - P3
+     - The pin script gives each group an edge span, and the pin placer
+       orders pins by wire length, so a new synthesis and placement moves
+       pins and the abstract no longer equals ``views/echo_canceller.lef``.
+     - serious
+     - Every signal pin is placed, fixed, at its position in
+       ``views/echo_canceller.lef``, read from that file before pin
+       placement.
+     - the rebuilt check; ``make pin-map``
+   * - P4
+     - The locked limits add 2.5 mW to each macro, so 25.0 mW of the SRAMs'
+       54.0 mW is fixed, and holding SRAM inputs steady saves under 0.1 mW.
+     - minor
+     - The Power section of the specification gives the floor of the SRAM
+       figure, 26.3 mW.
+     - the power analysis by group and instance (``checks/power_units.py``)
+   * - Q1
+     - The shift timing report holds ``scan_en`` at 1, so OpenSTA passes no
+       edge through the SRAM gates, the macro clock arrival is empty, and the
+       SRAM clock report stopped the ECO stage on a Tcl error.
+     - serious
+     - The report names a macro clock pin without an arrival and goes on.
+     - the shift timing report of the ECO and threshold swap stages
+   * - Q2
+     - The specification put the gate's enable ahead of ``ce_in`` by the
+       buffer's delay alone; with the gate's own delay it is about 81 ps at SS
+       (40.2 ps gate and 49.0 ps buffer with 60 um of wire).
+     - minor
+     - The Power section gives both delays.
+     - the SRAM clock report's enable slack at SS; sign-off setup
+   * - Q3
+     - The Power section's duty of 27% a working macro and 12% over the ten
+       did not follow from the schedule (25 to 26%) and is above what the
+       workload measures (17.5% and 8.1%).
+     - minor
+     - The Power section gives the schedule's count and the bench's measured
+       duty per macro.
+     - the bench's per-macro activity lines in the ``workload`` run; sign-off
+       power
+   * - Q4
+     - The specification opened the gates in ``shift`` without a reason, and
+       did not say that the macros are written from the chains' contents there.
+     - minor
+     - The Power section, Scan, gives the reason and says that the SRAM
+       contents are not kept through a scan shift.
+     - the scan shift check (every chain, the gates open)
+   * - Q5
+     - The global route's hold mend placed its buffer at the endpoint cell's
+       origin, which for an SRAM input lies inside the macro, tens of um from
+       the pin.
+     - minor
+     - The buffer goes beside the endpoint's pin.
+     - the global route log's ``hold_mend`` lines; the placement check

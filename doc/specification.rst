@@ -264,6 +264,14 @@ cycle, and read data is used only in the cycle after its read. The project's
 simulation model of the macro writes by replacement; the kit's model, which
 ORs each write into the old row, is never used.
 
+Each macro is clocked only in a cycle with an access. The wrapper
+``sram_256x128`` holds a clock gate whose enable is the macro's chip enable
+``ce`` and whose test enable is ``scan_en``, and the gate's output is the
+macro's ``clk``. The chip enable still reaches ``ce_in`` as well, so the
+macro sees the same pins as with a free clock in every cycle that has an
+edge. In ``shift`` the gate is open, so every macro is clocked in every
+cycle (Power, Scan).
+
 Engine schedule
 ~~~~~~~~~~~~~~~
 
@@ -484,7 +492,7 @@ Module                  Role                                                    
 ``control_port``        AXI4-Lite slave on ``ctl_clk``, registers, coefficient access     4,000
 ``twiddle_table``       twiddle lookup from the octant table, in logic, in three
                         register stages, giving Booth digits of the twiddle
-``sram_256x128``        wrapper of ``fakeram_256x128``
+``sram_256x128``        wrapper of ``fakeram_256x128`` with its clock gate
 ``clock_gate``          wrapper of the kit's ICG cell
 ======================= ================================================================ ==============
 
@@ -552,7 +560,7 @@ the scan pins, because chain heads and tails are port registers held to the
 mean clock arrival. In ``func`` the scan ports keep the catch-all budget of 50%
 of the period. The clock gates have their test enable on ``scan_en``. The
 engine, the canceller with the updater, the history write path and the control
-port each have a clock gate.
+port each have a clock gate, and every SRAM has one in its wrapper.
 
 Floorplan and clocking
 ----------------------
@@ -712,11 +720,17 @@ write path.
 
 The flow's own steps around the tree builder:
 
-* The SRAM clock pins come off their nets before the build, because the
-  builder would give the macros a tree of their own, clocked well before
-  the registers. Afterwards each SRAM hangs on the register tree through two
-  buffers of its own, which stand in for the last two levels, since the
-  pin's 25 fF would slow a whole leaf net.
+* The SRAM clock pins and the clock pins of the SRAMs' clock gates come off
+  their nets before the build, because the builder would give the macros a
+  tree of their own, clocked well before the registers. Afterwards each
+  SRAM hangs on the register tree through its gate and a buffer, which
+  stand in for the last two levels of the tree, since the pin's 25 fF would
+  slow a whole leaf net. The gate goes beside the branch buffer that feeds
+  the leaf buffer nearest to the macro, on the branch's input net, and is
+  sized up from the RTL's ICGx1 to drive the wire to the macro. The buffer
+  (BUFx8) goes beside the macro's clock pin, outside its keep-out. The
+  flow's clock report gives the insertion delay of each macro's clock pin
+  against the register mean at slow and fast.
 * The control tree is delayed at its root by delay buffers until the two
   clocks meet at the crossing registers.
 * A port register that arrives early gets a buffer on its clock pin, so that
@@ -795,3 +809,76 @@ Static IR drop                   1.5%         half of the 3% per rail, the rest 
 ================================ ============ ==========================================================
 
 Sign-off itself adds no margin beyond the uncertainty and the derates.
+
+Power
+-----
+
+The power figure is sign-off's at TT on the sustained workload (the bench
+run ``workload``), with the activity of that run on every pin. The locked
+limits add the requirements' 2.5 mW to every macro for the IR and power
+analysis, so 25.0 mW of the figure is fixed. Release 1.1 took 71.4 mW,
+54.0 mW of it in the ten SRAMs (run 17). The goal is at most 50.0 mW, 30%
+below release 1.1, with every other target held.
+
+Where the SRAM power goes. The kit's Liberty model of the macro charges
+1.345 pJ of internal energy on every clock edge, whatever ``ce_in`` is, so a
+macro on a free-running clock takes 2 x 1.345 pJ x 1.024 GHz = 2.75 mW.
+Leakage adds 0.13 mW and pin transitions about 0.01 mW a macro. With the 2.5
+mW adder, a free-running macro takes 5.39 mW and ten take 53.9 mW. The part
+that a change can reach is the clock energy, 27.5 mW for the ten; the floor
+of the SRAM figure is 25.0 + 1.3 = 26.3 mW.
+
+How busy the macros are. From the schedule, a window's eighteen passes
+give each working macro 256 reads and 256 writes a pass at W = 4, 4,608
+accesses, and a cancelled burst reads one row of X and one of Y per
+subcarrier, 1,024 reads a working macro. That is 5,632 accesses, 26% of the
+shortest window period of 21,440 cycles. A history macro takes a ring write
+every 16 reference samples (160 cycles) and its share of the first-pass
+reads, about 2%. A coefficient macro holds 256 of the 512 coefficient rows,
+each read once and written back once per window, 2.4%. The bench counts
+every macro's reads, writes and clock edges. On the sustained workload
+(276,083 cycles) it counts:
+
+============== ====== ======= ========== =============================
+Macros         Reads  Writes  Duty       Source
+============== ====== ======= ========== =============================
+history 0-3    2,592  1,368   1.43%      bench, ``workload`` run
+working 0-3    27,648 20,736  17.53%     bench, ``workload`` run
+coefficient    4,352  3,328   2.78%      bench, ``workload`` run
+0-1
+============== ====== ======= ========== =============================
+
+The working macros are busy for less of the run than the schedule's 26%,
+because the workload's windows come further apart on average than the
+shortest period. Over the ten macros an access falls in 8.1% of the cycles.
+
+The changes, in order of size:
+
+1. A clock gate per macro (Memories), so that a macro's clock energy follows
+   its accesses. At the measured duty the ten clock pins take 2.2 mW
+   instead of 27.5 mW, and the SRAMs about 28.6 mW.
+2. Registers that load in idle cycles (the transpose slots, the SRAM write
+   data and addresses, and idle datapath registers) can be held. Most of a
+   register's power is the internal power of its clock pin, which a held
+   register still draws, so holding one saves only its switching power and
+   that of the logic behind it. The power analysis of release 1.1 puts all
+   switching power of the registers at 0.41 mW.
+
+With the first change alone the estimate is about 46 mW: 28.6 mW in the
+SRAMs and 17.4 mW in the logic as in release 1.1.
+
+Timing of the gates. A gate's enable is the macro's chip enable, formed
+from registers in the cycle before the access, and the gate latches it
+while the clock is low. The gate sits above the macro's clock pin, so its
+clock edge comes earlier than the macro's by the gate's own delay and that
+of the buffer below it, about 90 ps at SS, and its enable must arrive that
+much earlier than ``ce_in`` must. The enable path is a few gates from a
+register, and the flow's clock report gives its slack for every macro. The
+gated clock is balanced with the register tree like the macro pins of
+release 1.1, because read data goes straight to registers and write data
+and addresses come from them.
+
+Scan. In ``shift`` the test enable opens every gate, so that the macros
+see the shift clock as the registers do and no gate's state depends on the
+chains' contents. The chip enables then follow the chains' contents, so the
+SRAM contents are not kept through a scan shift, as in release 1.1.
