@@ -274,6 +274,7 @@ module echo_canceller #(
   // History macros
   sram_256x128 u_history_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(hist_ce[0]),
     .we(hist_we[0]),
     .addr(hist_addr[0]),
@@ -283,6 +284,7 @@ module echo_canceller #(
 
   sram_256x128 u_history_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(hist_ce[1]),
     .we(hist_we[1]),
     .addr(hist_addr[1]),
@@ -292,6 +294,7 @@ module echo_canceller #(
 
   sram_256x128 u_history_2 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(hist_ce[2]),
     .we(hist_we[2]),
     .addr(hist_addr[2]),
@@ -301,6 +304,7 @@ module echo_canceller #(
 
   sram_256x128 u_history_3 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(hist_ce[3]),
     .we(hist_we[3]),
     .addr(hist_addr[3]),
@@ -311,6 +315,7 @@ module echo_canceller #(
   // Working macros
   sram_256x128 u_working_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(work_ce[0]),
     .we(work_we[0]),
     .addr(work_addr[0]),
@@ -320,6 +325,7 @@ module echo_canceller #(
 
   sram_256x128 u_working_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(work_ce[1]),
     .we(work_we[1]),
     .addr(work_addr[1]),
@@ -329,6 +335,7 @@ module echo_canceller #(
 
   sram_256x128 u_working_2 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(work_ce[2]),
     .we(work_we[2]),
     .addr(work_addr[2]),
@@ -338,6 +345,7 @@ module echo_canceller #(
 
   sram_256x128 u_working_3 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(work_ce[3]),
     .we(work_we[3]),
     .addr(work_addr[3]),
@@ -348,6 +356,7 @@ module echo_canceller #(
   // Coefficient macros
   sram_256x128 u_coefficient_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(coef_mem_ce[0]),
     .we(coef_mem_we[0]),
     .addr(coef_mem_addr[0]),
@@ -357,6 +366,7 @@ module echo_canceller #(
 
   sram_256x128 u_coefficient_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(coef_mem_ce[1]),
     .we(coef_mem_we[1]),
     .addr(coef_mem_addr[1]),

@@ -2,6 +2,7 @@
 
 module sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -9,12 +10,23 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clock;
+
+  // Clock the macro only in a cycle with an access
+  // The kit's model charges the macro's clock energy on every edge, whatever ce_in is.
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(ce),
+    .scan_en(scan_en),
+    .gated_clk(macro_clock)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out(rdata),
     .addr_in(addr),
     .we_in(we),
     .wd_in(wdata),
-    .clk(clk),
+    .clk(macro_clock),
     .ce_in(ce)
   );
 

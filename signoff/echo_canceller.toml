@@ -50,3 +50,8 @@ reason = "only aligned 32-bit accesses exist: the two low address bits and the w
 [[rebuilt]]
 committed = "views/echo_canceller.lef"
 built = "build/flow/views/echo_canceller.lef"
+
+# Power at TT on the sustained workload, 30% below release 1.1's 71.4 mW (the specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 50.0
