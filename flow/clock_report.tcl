@@ -135,3 +135,56 @@ proc report_clock_arrival {{label ""}} {
     puts [format "clock: %scrossings, core_clk later than ctl_clk by %.1f ps at slow and %.1f ps at fast" $label $slow $fast]
   }
 }
+
+# Print each SRAM's clock pin against the core_clk register mean, and the slack of its clock gate's enable
+# The gate drives the buffer that drives the macro's clock pin.
+proc report_sram_clocks {{label ""}} {
+  update_arrivals
+  set core [dict get [registers_by_clock] core_clk]
+  set means {}
+  foreach min_max {max min} {
+    dict set means $min_max [average [lsearch -all -inline -not [lmap pin $core {clock_arrival $pin $min_max}] {}]]
+  }
+  set worst_setup 1e9
+  set worst_hold 1e9
+  foreach inst [get_cells -hierarchical * -filter "ref_name == fakeram_256x128"] {
+    set name [get_full_name $inst]
+    set pin [get_pins $name/clk]
+    # OpenSTA passes no edge through a gate whose test enable is held at 1, as in shift.
+    set late [clock_arrival $pin max]
+    set early [clock_arrival $pin min]
+    if {$late eq "" || $early eq ""} {
+      puts "clock: $label$name/clk has no clock arrival"
+      continue
+    }
+    set slow [expr {$late - [dict get $means max]}]
+    set fast [expr {$early - [dict get $means min]}]
+    set slew [get_property $pin slew_max]
+    set buffer [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]
+    set gate [[lindex [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]] \
+      -filter "direction == output"] 0] instance]
+    if {![string match ICG* [get_property $gate ref_name]]} {
+      utl::error FLW 207 "$name/clk is not fed through a clock gate and a buffer"
+    }
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    # In shift the test enable holds the gate open, and the enable has no timed path.
+    set slacks {}
+    foreach {min_max worst} {max worst_setup min worst_hold} {
+      set path [lindex [find_timing_paths -to $enable -path_delay $min_max] 0]
+      if {$path eq ""} {
+        lappend slacks "untimed"
+        continue
+      }
+      set slack [expr {[$path slack] * 1e12}]
+      set $worst [expr {min([set $worst], $slack)}]
+      lappend slacks [format "%.1f ps" $slack]
+    }
+    puts [format "clock: %s%s/clk %+.1f ps from the core_clk register mean at slow, %+.1f at fast, slew %s; gate %s (%s) enable setup %s, hold %s" \
+      $label $name $slow $fast $slew [get_full_name $gate] [get_property $gate ref_name] {*}$slacks]
+  }
+  if {$worst_setup < 1e9} {
+    puts [format "clock: %sSRAM clock gate enables, worst setup %.1f ps, worst hold %.1f ps" $label $worst_setup $worst_hold]
+  } else {
+    puts "clock: ${label}SRAM clock gate enables are not timed"
+  }
+}

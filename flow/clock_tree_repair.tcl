@@ -40,8 +40,9 @@ proc leaf_buffers {port} {
 }
 
 # Hang each SRAM clock pin on the register tree
-# The pin's 25 fF would slow a whole leaf net, so each gets two buffers of its own that stand in for the last two
-# levels of the tree: one beside the buffer that feeds the nearest leaf buffer, and one beside the SRAM.
+# The pin's 25 fF would slow a whole leaf net, so each macro gets a branch of its own that stands in for the
+# last two levels of the tree: its clock gate beside the buffer that feeds the nearest leaf buffer, and a
+# buffer beside the SRAM. The gate is sized up from the RTL's ICGx1 to drive the wire to the macro.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -66,10 +67,8 @@ proc add_clock_buffer {name master input x y} {
 
 set leaves [leaf_buffers clk]
 set sram_buffer BUFx8_ASAP7_75t_L
+set sram_gate ICGx4_ASAP7_75t_L
 dict for {name clock_net} $::sram_clocks {
-  if {$clock_net ne "clk"} {
-    utl::error FLW 202 "$name was clocked by $clock_net, not by the port clk"
-  }
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -89,23 +88,26 @@ dict for {name clock_net} $::sram_clocks {
   }
   set feed [[$branch findITerm A] getNet]
   set stem [string map {. _} $name]
+
+  # Put the gate beside the branch buffer, on the branch's input net
+  set gate [$block findInst [dict get $::sram_gates $name]]
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate]
   lassign [$branch getLocation] branch_x branch_y
-  set branch_net [add_clock_buffer ${stem}_clock_branch $sram_buffer $feed $branch_x [expr {$branch_y + 0.27 * $micron}]]
+  $gate setLocation [expr {round($branch_x)}] [expr {round($branch_y + 0.27 * $micron)}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $feed
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
 
   # Put the last buffer just outside the SRAM's 2 um keep-out, on the side of its pins
   set box [$sram getBBox]
   set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  $pin connect [add_clock_buffer ${stem}_clock $sram_buffer $branch_net [expr {$pin_x + $side * 3.0 * $micron}] $pin_y]
-  puts [format "clock: %s/clk fed from %s through two buffers, the nearest leaf buffer %s %.1f um away" $name \
-    [$feed getName] [$nearest getName] [expr {$nearest_distance / $micron}]]
+  $pin connect [add_clock_buffer ${stem}_clock $sram_buffer $gated [expr {$pin_x + $side * 3.0 * $micron}] $pin_y]
+  puts [format "clock: %s/clk fed from %s through the gate %s and a buffer, the nearest leaf buffer %s %.1f um away" \
+    $name [$feed getName] [$gate getName] [$nearest getName] [expr {$nearest_distance / $micron}]]
 }
 estimate_parasitics -placement
-update_arrivals
-set core_mean [average [lmap pin [dict get [registers_by_clock] core_clk] {clock_arrival $pin max}]]
-dict for {name clock_net} $::sram_clocks {
-  puts [format "clock: %s/clk %.1f ps from the core_clk register mean at slow" $name \
-    [expr {[clock_arrival [get_pins $name/clk] max] - $core_mean}]]
-}
+report_sram_clocks "as built, "
 
 # Delay the control clock to the core clock at the crossing registers
 # Both trees start at their ports, so buffers at the root of the smaller control tree move all of it.

@@ -10,6 +10,7 @@ foreach corner $::env(CORNERS) {
 }
 
 report_clock_arrival
+report_sram_clocks
 report_slvt "final"
 puts [format "timing: final, setup worst %.1f ps, total %.0f ps, hold worst %.1f ps, total %.0f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \

@@ -23,7 +23,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard rtl/*.svh) flow/flow.sdc constraints/func.sdc
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan_slvt.tcl flow/slvt_cap.tcl flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl flow/layer_rc.tcl
-FLOW_PLACE_INPUTS = constraints/shift.sdc flow/pins.tcl flow/global_place.tcl flow/scan_chains.tcl flow/supply_check.tcl flow/constraint_check.tcl flow/layer_rc.tcl
+FLOW_PLACE_INPUTS = constraints/shift.sdc flow/pins.tcl views/echo_canceller.lef flow/global_place.tcl flow/scan_chains.tcl flow/supply_check.tcl flow/constraint_check.tcl flow/layer_rc.tcl
 FLOW_PLACE_DONE_INPUTS = flow/repair.tcl flow/slvt_cap.tcl flow/detail_place.tcl flow/supply_check.tcl
 
 # Run ORFS steps when the content of a stage's inputs, or of an earlier stage's, has changed.

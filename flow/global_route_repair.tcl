@@ -77,6 +77,39 @@ for {set call 1} {$call <= 3} {incr call} {
   puts [format "timing: hold repair call %d at global route, worst %.1f ps" $call [expr {[sta::worst_slack_cmd min] * 1e12}]]
   set previous $worst
 }
+
+# Mend the endpoints that repair leaves under the margin with a buffer at the endpoint's pin
+# In run 17 the first call left core_rst_n_q, behind the rst_n port, at 1.9 ps and the second call in the
+# same session inserted nothing (RSZ-0064), so the routed block came to the ECO under its 5 ps and the
+# ECO routed the whole block again. Each round buffers every endpoint still under the margin, routes the
+# new nets and times them again, and stops once none is left or a round improves nothing.
+set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set mended 0
+set previous {}
+for {set round 1} {$round <= 3} {incr round} {
+  # Take the names at once: a path end is not valid once the timer updates or the netlist changes.
+  set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set found [lmap end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 0.05}] -group_path_count 20 \
+    -endpoint_path_count 1] {list [get_full_name [get_property $end endpoint]] [get_property $end slack]}]
+  if {[llength $found] == 0 || ($previous ne "" && $worst <= $previous)} {
+    break
+  }
+  foreach item $found {
+    lassign $item name slack
+    # Put the buffer beside the pin: an SRAM input's cell origin lies inside the macro.
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr mended
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name hold_mend_$mended \
+      -net_name hold_mend_net_$mended -location [list [expr {$x / $micron}] [expr {$y / $micron + 0.27}]]
+    puts [format "timing: hold at %s %.1f ps, under the %.0f ps margin, buffered as hold_mend_%d" \
+      $name $slack $hold_margin $mended]
+  }
+  reroute_changed
+  set previous $worst
+}
+puts [format "timing: %d hold mend buffers, hold worst %.1f ps, setup worst %.1f ps" $mended \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
 puts [format "timing: hold repair at global route, worst %.1f ps with %.0f ps more at the SRAM inputs" \
@@ -96,6 +129,7 @@ source [file join $::env(FLOW_ROOT) flow supply_check.tcl]
 
 # Report the figures at global route
 report_clock_arrival
+report_sram_clocks
 report_slvt "global route"
 puts [format "timing: global route, setup worst %.1f ps, total %.0f ps, hold worst %.1f ps, total %.0f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \

@@ -1,36 +1,66 @@
-# Pin sides
+# Pin positions
 
+# Every signal pin goes where the committed abstract has it, so that a new
+# placement keeps the block's abstract and the chip top sees no change. The
+# pin placer would otherwise reorder pins within their edge spans.
 set block [ord::get_db_block]
-set micron [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
+set abstract [file join $::env(FLOW_ROOT) views echo_canceller.lef]
+if {![file readable $abstract]} {
+  utl::error FLW 301 "the abstract $abstract is missing"
+}
 
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL" && [regexp $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+# Read each pin's layer and rectangle from the abstract
+set handle [open $abstract]
+set text [read $handle]
+close $handle
+set positions [dict create]
+set pin ""
+foreach line [split $text \n] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin $name
+    set use ""
+    set layer ""
+  } elseif {$pin ne "" && [regexp {^\s*USE\s+(\S+)\s*;} $line -> found]} {
+    set use $found
+  } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> found]} {
+    set layer $found
+  } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    if {$use ne "POWER" && $use ne "GROUND"} {
+      if {[dict exists $positions $pin]} {
+        utl::error FLW 302 "$pin has more than one shape in $abstract"
+      }
+      dict set positions $pin [list $layer $x1 $y1 $x2 $y2]
     }
-  }
-  return $names
-}
-
-# Stream ports
-set_io_pin_constraint -pin_names [ports_matching {^(rx|window|ref)_}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {^clean_}] -region right:*
-
-# Control port and clocks
-# The core clock and its reset enter at the middle of the north edge, where the tree is rooted.
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $micron}]
-set_io_pin_constraint -pin_names {clk rst_n} -region [format "top:%.3f-%.3f" [expr {$middle - 5}] [expr {$middle + 5}]]
-set_io_pin_constraint -pin_names [ports_matching {^(axi_|ctl_)}] -region top:*
-
-# Scan ports, on the south edge east of the SRAM row
-set row_end 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
-    set row_end [expr {max($row_end, [[$inst getBBox] xMax])}]
+  } elseif {$pin ne "" && [regexp "^\\s*END\\s+[string map {\[ \\\[ \] \\\]} $pin]\\s*$" $line]} {
+    set pin ""
   }
 }
-set scan_start [expr {$row_end / $micron + 2.0}]
-set_io_pin_constraint -pin_names [ports_matching {^scan_}] \
-  -region [format "bottom:%.3f-%.3f" $scan_start [expr {[$die xMax] / $micron}]]
+puts "pins: read [dict size $positions] signal pin positions from $abstract"
+
+# Place every signal port of the netlist at its position, fixed
+set placed 0
+set missing {}
+foreach bterm [$block getBTerms] {
+  set type [$bterm getSigType]
+  if {$type eq "POWER" || $type eq "GROUND"} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $positions $name]} {
+    lappend missing $name
+    continue
+  }
+  lassign [dict get $positions $name] layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  dict unset positions $name
+  incr placed
+}
+if {[llength $missing] > 0} {
+  utl::error FLW 303 "[llength $missing] ports have no position in the abstract: [lrange $missing 0 9]"
+}
+if {[dict size $positions] > 0} {
+  utl::error FLW 304 "[dict size $positions] pins of the abstract are not ports of the netlist: [lrange [dict keys $positions] 0 9]"
+}
+puts "pins: placed $placed signal pins at the abstract's positions"

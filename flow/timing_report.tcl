@@ -22,6 +22,7 @@ read_parasitics
 
 # Report each corner
 report_clock_arrival "$mode, "
+report_sram_clocks "$mode, "
 foreach corner $::env(CORNERS) {
   foreach {path_delay check} {max setup min hold} {
     set ends [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
