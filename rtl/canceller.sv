@@ -762,14 +762,17 @@ module canceller (
   );
 
   // Check the queue and the slipped read
+  // The checks also wait for the reset port, because rst_n_q is a flip-flop
+  // that holds its start value until the first reset edge: from all ones, the
+  // slip check failed at time 0.
   always_ff @(posedge clk) begin
-    if (rst_n_q && !flush) begin
+    if (rst_n_q && port_rst_n && !flush) begin
       assert (!(pop && occupancy == 4'd0))
         else $error("canceller: estimate queue popped while empty");
       assert (!(push && !pop && occupancy == 4'(QUEUE_DEPTH)))
         else $error("canceller: estimate queue pushed while full");
     end
-    if (rst_n_q) begin
+    if (rst_n_q && port_rst_n) begin
       assert (!(slipped_valid && row_blocked && row_request))
         else $error("canceller: second coefficient row read in a slip cycle");
       assert (!(slipped_valid && updater_valid && updater_row[0] == slipped_row[0]))
