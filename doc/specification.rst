@@ -798,9 +798,9 @@ SRAM inputs                                   average and 14.0 ps at worst in ru
                                               rc-compare``)
 Hold kept without a new route    5 ps at FF   most of what a flat top takes from hold inside the
                                               block (the integration notes, Hold)
-Setup in the ECO                 10 ps        routing the block again took 13 ps of the repaired setup in
-                                              run 13 and 2.4 ps in run 15; the threshold swap takes what
-                                              routing leaves short
+Setup in the ECO                 30 ps        routing the block again took 13 ps of the repaired setup in
+                                              run 13, 2.4 ps in run 15 and 19.6 ps in run 19; the
+                                              threshold swap takes what routing leaves short
 Hold in the ECO                  15 ps        routing the block again took 5.5 ps of the repaired hold
                                               in run 13 and 4.3 ps in run 15
 Setup in the threshold swap      5 ps         paths under it get SLVT logic cells after the ECO, without

@@ -94,8 +94,9 @@ export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_timing.tcl
 
 # ECO
 # The ECO routes the whole block again, which moved hold by up to 8 ps against the repaired figure, and took
-# 5.5 ps of the worst hold in run 13.
-export ECO_SETUP_MARGIN = 10
+# 5.5 ps of the worst hold in run 13. Setup repaired to +10.1 ps on the estimate came back at -9.5 ps once
+# routed again in run 19, so setup is repaired to 30 ps.
+export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN = 15
 # The routed database is kept without a reroute where hold has the 5 ps that the top needs at FF, since the
 # routed extraction is sign-off's within 0.1%; a repair still aims at the full margin.
