@@ -27,13 +27,13 @@ FLOW_PLACE_INPUTS = constraints/shift.sdc flow/pins.tcl views/echo_canceller.lef
 FLOW_PLACE_DONE_INPUTS = flow/repair.tcl flow/slvt_cap.tcl flow/detail_place.tcl flow/supply_check.tcl
 
 # Run ORFS steps when the content of a stage's inputs, or of an earlier stage's, has changed.
-# Each stage reads its own section of flow/config.mk.
+# Each stage reads its own section of flow/config.mk, which begins with a comment line after a blank line.
 # $(1) stage, $(2) earlier stage, $(3) inputs, $(4) config.mk sections, $(5) result, $(6) ORFS steps,
 # $(7) a command of the project's own, run ahead of the ORFS steps
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( { $(if $(2),cat $(FLOW_STAMPS)/$(2).hash;) echo '$(FLOW_DONT_USE) $(FLOW_RTL) $(6)'; $(if $(7),echo '$(7)';) sha256sum $(3); \
-	  awk '/^# [^.]*$$/{keep = index("$(4)", substr($$0, 3) "|") > 0} keep' flow/config.mk; } | sha256sum | cut -d' ' -f1 ); \
+	  awk '(NR == 1 || previous == "") && /^# /{keep = index("$(4)", substr($$0, 3) "|") > 0} keep; {previous = $$0}' flow/config.mk; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).hash 2>/dev/null)" ]; then \
 	  echo "flow: $(1) is up to date"; \
 	else \
