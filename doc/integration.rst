@@ -311,7 +311,7 @@ together, and time the top again with them.
 The ports keep their budgets at every corner. The figures of both releases'
 timing models, from ``make views-check`` on each in run 16, as release 1.0 /
 release 1.1 in ps; run 17, the release run of release 1.1
-(``runs/17-release-1.1.rst``), gave every line of both excerpts again (``eco/access_bound/compare_views.py`` on the excerpts
+(``runs/17-release-1.1.rst``), gave every line of both excerpts again (``checks/compare_views.py`` on the excerpts
 ``runs/16-views-check-1.0.txt`` and ``runs/16-views-check-1.1.txt``):
 
 .. table:: Port timing and insertion latency, release 1.0 / release 1.1 (run 16, ps)
