@@ -33,6 +33,7 @@ UNITS = [
     (re.compile(r"^u_canceller\."), "canceller"),
     (re.compile(r"^u_boundary_tracker\."), "boundary_tracker"),
     (re.compile(r"^u_control_port\."), "control_port"),
+    (re.compile(r"^u_(history|working|coefficient)_\d+\."), "SRAMs"),
     (re.compile(r"^[^.]+$"), "top level"),
 ]
 UNIT_ORDER = [name for _, name in UNITS] + ["ports", "clock network", "SRAMs"]

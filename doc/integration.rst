@@ -373,6 +373,30 @@ and setup at SS +11.1 ps against +7.7 ps. Coefficient accesses answer within
 the access time of the interface document, Registers, also while a burst
 stops short.
 
+Changes from release 1.1 (release 1.2, in work)
+------------------------------------------------
+
+Release 1.2 is not released yet. Its first implementation, run 19
+(``runs/19-gated-sram-clocks.rst``), is a new implementation from RTL with
+release 1.1's function and the same outline, pins and abstract: every
+signal pin is placed at its position in ``views/echo_canceller.lef``, and
+sign-off's rebuilt check finds the new abstract equal to it. Each SRAM is
+clocked through a clock gate of its own, only in a cycle with an access.
+
+For your power and IR budget, run 19 gives 46.2 mW at TT on the sign-off
+workload (28.7 mW of it in the SRAMs, 25.0 mW of that the fixed 2.5 mW a
+macro), about 66 mA at 0.7 V, so six instances take 277 mW. The static drop
+is 0.89% on VDD (6.2 mV) and 0.85% on VSS (6.0 mV), which leaves the top
+14.8 and 15.0 mV of the 3%. Both figures rest on the SRAM's typical-only
+model and are estimates.
+
+The latest register clock of ``clk`` comes later in run 19 (398.3 ps at
+slow, against 328.5 ps in release 1.1), because the ECO delays registers
+for setup, so the views' slow model gives ``ref_valid`` a setup arc 24.6 ps
+over its budget when the neighbour is launched at the latest register. The
+budgets count from the mean arrival, from which flat timing passes. Take
+the release run's views, not run 19's, into the top.
+
 Known limits
 ------------
 

@@ -39,6 +39,9 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 16  1.1 ECO, threshold swap      3d9a427      GDS            +11.1    0         +13.4  0         0 deck    11,076 cells only
 17  1.1 release, 1.0 final       964ea4b      GDS            +7.7     0         +10.8  0         0 deck    11,056 cells only
 17  1.1 release, 1.1 final       3d9a427      GDS            +11.1    0         +13.4  0         0 deck    11,076 cells only
+18  power split of release 1.1   67ce3f1      sign-off data  +11.1    0         +13.4  -         -         -
+19  gated SRAM clocks, route     0819e65      GDS            -19.3    -70       +9.5   0         0         -
+19  gated SRAM clocks, ECO 30 ps 0819e65      GDS            +1.9     0         +13.3  0         0 deck    11,104 cells only
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
@@ -48,7 +51,7 @@ Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``10-mutant-survivors.rst``, ``11-scan-enable-tree.rst``,
 ``12-route-correlation.rst``, ``13-closure-signoff.rst``,
 ``14-empty-build-signoff.rst``, ``15-release.rst``, ``16-access-bound-eco.rst``,
-``17-release-1.1.rst``. Records 11 and 12
+``17-release-1.1.rst``, ``18-power-analysis.rst``, ``19-gated-sram-clocks.rst``. Records 11 and 12
 describe changes whose results are run 13's. The commit of a row is its RTL's;
 run 07 ran the flow of commit 199be6e, run 08 that of commit 9a79c2a, and run
 13 the flows of commits b115ef8 to 465d4ac, as its record gives; run 14 ran the
@@ -64,3 +67,6 @@ rows is the flow's own figure, the worst over both corners (at
 the FF figure of ``make rc-compare``. The DRC count of run 06 is the kit deck's, on
 113 of 561 windows, beyond the rules that stock blocks break; the router's
 own check found none.
+Run 18 split run 17's sign-off power and made no layout. Run 19 ran the flow
+of commit 7b4b977 (RTL 0819e65) stage by stage, with the ECO again at
+commit 6784243; its last row is sign-off's figures on the final database.

@@ -17,80 +17,118 @@ control port without bound (the interface document, Received and cleaned
 subcarriers and Registers). It is made as an ECO on release 1.0's final
 database, with the same outline, pins and abstract.
 
-<img src="runs/routed.png" width="600" alt="Routed layout">
+Release 1.2, in work, recovers power with release 1.1's function, cycle
+timing, outline, pins and abstract: each SRAM is clocked only in a cycle with
+an access, through a clock gate in its wrapper, since the kit's SRAM model
+charges its clock energy on every edge (the specification, Power). It is a
+new implementation from RTL, with every pin placed where
+`views/echo_canceller.lef` has it.
 
-The final database of release 1.0 (run 15,
-[runs/15-release.rst](runs/15-release.rst)), commit 17ef35c with RTL 964ea4b:
-history SRAMs brown, working SRAMs dark blue and coefficient SRAMs green;
-flip-flops of the transform engine blue, of the canceller and updater green,
-of the tracker orange and of the control port purple; other cells grey.
+<img src="runs/19-routed.png" width="600" alt="Routed layout">
+
+The final database of run 19 ([runs/19](runs/19-gated-sram-clocks.rst)),
+release 1.2 work at RTL 0819e65: history SRAMs brown, working SRAMs dark
+blue and coefficient SRAMs green; flip-flops of the transform engine blue,
+of the canceller and updater green, of the tracker orange and of the
+control port purple; other cells grey. Release 1.0's picture, run 15, is
+`runs/routed.png`.
 
 ## Targets and results
 
-Release 1.0's figures are those of run 15, its release run: `make signoff`
-from an empty build folder in a fresh clone of commit 17ef35c (RTL 964ea4b),
-then `signoff run --record` and `signoff run --release` on its final
-database, all on 12 threads. Release 1.1's are those of run 17
-([runs/17](runs/17-release-1.1.rst)), its release run: `make signoff
-FLOW_SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone of
-commit 2b53787, which rebuilt release 1.0, made the ECO on it and signed off
-both, on 12 threads. Run 17 repeated every figure of run 16
-([runs/16](runs/16-access-bound-eco.rst)), which brought the ECO up.
+Release 1.1's figures are those of run 17 ([runs/17](runs/17-release-1.1.rst)),
+its release run: `make signoff FLOW_SIGNOFF_ARGS=--release` from an empty
+build folder in a fresh clone of commit 2b53787. Release 1.0's, run 15's,
+are in [runs/15](runs/15-release.rst). The release 1.2 column is run 19
+([runs/19](runs/19-gated-sram-clocks.rst)): the flow of commit 7b4b977 (RTL
+0819e65) stage by stage in one build folder, with the ECO run again at
+commit 6784243, then `signoff run` on its final database, on 12 threads. It
+is a development run, not a release run.
 
-| Target | Limit | Release 1.0 (run 15) | Release 1.1 (run 17) | Source |
+| Target | Limit | Release 1.1 (run 17) | Release 1.2 work (run 19) | Source |
 |---|---|---|---|---|
-| Coefficient access, presented to an idle control port | answered within a bounded time | no bound while a cancelled burst stops short | within 19,201 core cycles at W = 4, 23,553 at W = 8; longest seen 11,888 (`axi` run) | interface document; bench assertion in every run |
-| Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all nine bench runs | 4 cycles in all twelve bench runs | bench, sign-off goals |
-| Three transforms of a window, from its descriptor | at most 19,296 cycles | 15,173 in the sustained run (16,220 worst) | 15,173 | bench, sign-off goals |
-| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | setup +7.7 ps in func, +6.28 ns in shift | setup +11.1 ps in func, +6.27 ns in shift | sign-off |
-| Hold, every corner | 0 ps; 5 ps at FF for the top | +10.8 ps at FF in both modes, +21.9 at TT, +32.3 at SS | +13.4 ps at FF in both modes, +21.8 at TT, +33.2 at SS | sign-off |
-| Size | ceiling 100,000 cells | 76,020 after synthesis; 86,225 placed cells | 75,715 after resynthesis; 86,387 placed cells | sign-off |
-| Frozen layout | no cell of 1.0 moved or removed; pins, outline, M8 and M9 kept | - | frozen check passes: 162 cells added, none moved or removed, 47 given SLVT twins, 36,883 of 86,896 nets rerouted | sign-off frozen check |
-| Outline | frozen 324.0 x 162.0 um (52,488 um2) | 48.03% at the floorplan; 50.2% final | the same outline and abstract (`views/echo_canceller.lef`) | sign-off rebuilt check |
-| Routing | signals on M1 to M7, no DRC | no overflow, 0 router violations; LVS passes; the kit deck finds no judged marker on 113 of 561 windows | 0 router violations, LVS and the DRC deck pass; every signal net routed again by the ECO | sign-off |
-| SLVT share | at most 25% of cells | 4.6% of the placed cells | 4.6% (4,010 of 86,385) | floorplan check |
-| Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD, 1.13% on VSS; 71.4 mW at TT, an estimate | 1.19% on VDD, 1.13% on VSS; 71.4 mW at TT, an estimate | sign-off |
-| Bit-exact against the model | every output | every cleaned subcarrier, coefficient read-back and AXI response, nine runs | the same, twelve runs, with stalled bursts, the limit against a late subcarrier, a tag change and both resets | bench |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; survivors 7 and 98 | 96.7% and 90.0%; survivors 7, 96 and 99 | sign-off |
-| Line and branch coverage, the design's own bench | 90% each | 99.6% and 97.3% (98.0% with the W = 8 runs; run 16's reading, where run 15 quoted only the 98.0%) | 99.6% and 98.0% in the release run (1,208 of 1,213 lines, 434 of 443 branches; 1.0's configuration 1,200 of 1,205 and 430 of 439); run 16 read 97.3% of branches without the W = 8 runs | sign-off |
-| Hand-off views read back | every item | every item but the empty SRAM cell | every item but the empty SRAM cell; the abstract equals release 1.0's | `make views-check` |
-| `make signoff`, empty build | under 4 hours | missed: 4.3 hours | missed: 4.3 hours (15,484 s) for both releases, release 1.0 rebuilt included | run 15, run 17 |
+| Power at TT, sign-off workload | at most 50.0 mW (release 1.2) | 71.4 mW, 54.0 of it in the SRAMs | 46.2 mW, 28.7 of it in the SRAMs | sign-off power, an estimate |
+| Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all twelve bench runs | 4 cycles, the locked bench unchanged | bench, sign-off goals |
+| Three transforms of a window, from its descriptor | at most 19,296 cycles | 15,173 | 15,173 | bench, sign-off goals |
+| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | setup +11.1 ps in func, +6.27 ns in shift | setup +1.9 ps in func, +6.25 ns in shift | sign-off |
+| Hold, every corner | 0 ps; 5 ps at FF for the top | +13.4 ps at FF in both modes | +13.3 ps at FF in both modes, +21.6 at TT, +27.8 at SS | sign-off |
+| Size | ceiling 100,000 cells | 75,715 after resynthesis; 86,387 placed cells | 76,074 after synthesis; 86,789 placed cells | sign-off |
+| Outline and abstract | frozen 324.0 x 162.0 um; `views/echo_canceller.lef` | the same outline and abstract | the same outline; the rebuilt abstract equals `views/echo_canceller.lef` | sign-off rebuilt check |
+| Routing | signals on M1 to M7, no DRC | 0 router violations, LVS and the DRC deck pass | 0 router violations, LVS and the DRC deck pass | sign-off |
+| SLVT share | at most 25% of cells | 4.6% | 6.5% (5,614 of 86,789) | floorplan check |
+| Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD, 1.13% on VSS | 0.89% on VDD, 0.85% on VSS (6.2 and 6.0 mV) | sign-off |
+| Bit-exact against the model | every output | twelve runs | the same twelve runs of the locked bench, and the W = 8 runs | bench |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%; survivors 7, 96 and 99 | 96.7% and 90.0%; survivors 7, 96 and 99 | sign-off |
+| Line and branch coverage | 90% each | 99.6% and 98.0% | 99.6% and 98.0% (1,208 of 1,213 lines, 437 of 446 branches) | sign-off |
+| Scan | every chain shifts | 16 chains, longest 533 | 16 chains, longest 524 (652 shift cycles) | scan shift check |
+| Hand-off views read back | every item | every item but the empty SRAM cell | fails on the empty SRAM cell and on `ref_valid` setup in the slow model (-24.6 ps, below) | `make views-check` |
+| `make signoff`, empty build | under 4 hours | missed: 4.3 hours (both releases) | not run; one pass of the stages takes 2.9 h | run 17, run 19 |
 
 ## Status
 
-The tree now holds release 1.1's function as its own: the model, RTL,
-testbench and cases that release 1.1 applied as patches to a copy of release
-1.0 are folded in, and the testbench is release 1.1's, which the
-specification's locked files hold. Every bench run passes bit-exact on the
-folded tree, with latency 4 and 15,173 transform cycles as in run 17. Work
-on release 1.2 (power recovery, the specification's Power section) starts
-from this tree. No routed database of the folded tree exists yet, so the
-flow figures in the table above are release 1.0's and 1.1's.
+Release 1.2 is not released. Its RTL, bench changes, flow and a first
+implementation are in the tree; the release run (the specification's
+locked files beside a fresh clone, `make signoff FLOW_SIGNOFF_ARGS=--release`
+from an empty build folder) has not been made.
 
-Closed for release 1.0 in run 15 ([runs/15](runs/15-release.rst)) and for
-release 1.1 in run 17 ([runs/17](runs/17-release-1.1.rst)), each a release
-run from an empty build folder in a fresh clone of its commit that ended
-`SIGNOFF PASS` with `--release`. Release 1.1 was made as an ECO on release
-1.0's final database (R31 of the design review).
+Done for release 1.2:
+
+* The tree holds release 1.1's model, RTL, testbench and cases as its own,
+  and the testbench equals the specification's locked copy. Every bench run
+  passes bit-exact on the folded tree and on the gated RTL.
+* Where the power goes, from run 17's sign-off and the bench's per-macro
+  activity ([runs/18](runs/18-power-analysis.rst)): 27.5 mW of the SRAMs'
+  54.0 mW was clock energy on free-running macro clocks, and an access falls
+  in 8.1% of the macro cycles.
+* Each SRAM is clocked only in a cycle with an access (the specification,
+  Memories and Power; review rows P1 to P4 and Q1 to Q5). The bench's
+  activity checks hold with stopped macro clocks and fail an access that
+  gets no clock edge (`tests/unit/run_activity_checks.sh`).
+* Run 19: every check of the sign-off command passed but `record`, whose figures from run 17 (71.4 mW) the run moved; a `--record` run on the same database renewed `runs/signoff.csv`; 46.2 mW at TT; the rebuilt abstract equals
+  `views/echo_canceller.lef`; the floorplan check, the scan shift through
+  all 16 chains and the four-state reset check (synthesized and final
+  netlists) pass.
+* An RTL build started from all ones no longer stops on the canceller's
+  slip assertion: the assertions also wait for the reset port (commit
+  9413ad5, after run 19's synthesis).
+* Mutant 96 is equivalent (below).
 
 Open:
 
-* `make signoff` from an empty build took 4.3 hours in run 15 (release 1.0)
-  and in run 17 (both releases), against the 4-hour target. The hold repair
-  at global route leaves one endpoint (`core_rst_n_q`) at 1.9 ps and a
-  second call inserts nothing, so the flow's ECO routes the whole block
-  again; the cause is not traced.
-* The sign-off command refuses `--record` and `--release` in one run, so
-  `make signoff` makes release runs or record runs, not both.
-* `make views-check` fails on one item in both releases: the kit has no
-  layout for the SRAM, so its cell in the GDS is empty.
+* The release run of release 1.2, and with it `make signoff` from an empty
+  build in one configuration against the 4-hour target. Run 19's stages
+  take 2.9 h in one pass at the ECO's new margin.
+* Routed setup came back 20 to 35 ps below the global-route estimate in
+  run 19 (5 ps in run 17), so the ECO routed the whole block twice; its
+  setup margin is now 30 ps. The cause is not traced.
+* `make views-check` fails on the slow timing model's `ref_valid` setup
+  (-24.6 ps): the check launches the neighbour at the latest register clock
+  (398.3 ps), which the ECO's 65 useful skew buffers moved 43 ps past the
+  mean, where flat timing from the mean passes with +30.5 ps. It also fails,
+  as in every release, on the empty SRAM cell.
+* The hold mend at global route did not act in run 19: the repair reached
+  its 18 ps margin in one call, so the cause of run 17's stuck endpoint at
+  `core_rst_n_q` is still not traced.
+* Holding idle registers was not taken: it saves at most their switching
+  power (0.41 mW for all registers in release 1.1).
+* The sign-off command refuses `--record` and `--release` in one run.
 * Mutant 99 (a transpose slot loaded in idle cycles) survives, since no port
-  or macro pin shows it; 7 is equivalent. Mutant 96 (bit 3 of the burst age
-  inverted where the increment reads it) survives and is not decided by the
-  sign-off's proof. An RTL build with random initial values stops at time 0
-  on an assertion in the canceller (`canceller.sv:755`).
+  or macro pin shows it; 7 is equivalent.
 * `make rc-compare` does not judge the drivers that its parasitic
   annotation reports as unannotated.
+
+Mutant 96 of `mutants.csv`, `96,control,survived,,"rtl/canceller.sv:282:
+u_canceller.burst_age[3] inverted in 'burst_age + 13'd1', in the logic of
+u_canceller.burst_age (Yosys's $add, pin A, bit 3 of 13)"`, inverts bit 3
+of the age where the increment reads it, so the count steps as (x XOR 8) +
+1. Every burst start sets the age to 0. From an even count, (x XOR 8) + 1
+equals (x + 1) XOR 8, and from an odd one (x XOR 8 XOR 8) + 1 equals x + 1,
+so the mutated count differs from the true one only in bit 3, after an odd
+number of cycles. Bit 12, the only bit read and only while a burst is in
+progress, therefore rises 4,096 cycles after the start as without the
+mutant, and the mutant is equivalent. A simulation of both counts from 0
+over 40,000 cycles found bit 12 equal in every cycle (the same count with
+bit 3 inverted at the sum instead sets bit 12 at 4,088), and every bench run
+passes with the mutant in the sign-off's mutant check, `stall` among them.
 
 ## Releases
 
