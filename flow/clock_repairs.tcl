@@ -161,3 +161,83 @@ proc split_far_clock_sinks {prefix} {
   sta::delays_invalid
   return $count
 }
+
+# Register clock pins over the flow's clock slew limit
+# Sign-off limits clock slew to 60 ps at TT, a corner that the flow does not load. On run 20's routed block
+# the one pin over it read 61.9 ps at TT and 69.2 ps at SS, so the flow holds clock pins to CLOCK_SLEW_LIMIT
+# (ps) at its slow corner, which leaves about 6 ps at TT. The timer gives slews in ps. Returns the pins as a
+# list of {pin slew}.
+proc clock_slew_misses {limit} {
+  set misses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/CLK]
+    if {$pin eq ""} {
+      utl::error FLW 170 "no timing pin for [$inst getName]/CLK"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      utl::error FLW 171 "no slew at [get_full_name $pin]"
+    }
+    if {$slew > $limit} {
+      lappend misses [list [get_full_name $pin] $slew]
+    }
+  }
+  return $misses
+}
+
+# Give the clock pins over the limit a buffer of their own, one for each clock net, three quarters of the way
+# from the net's driver to their centroid, as for far sinks. Returns the number of buffers.
+proc split_slow_clock_sinks {prefix limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach miss [clock_slew_misses $limit] {
+    lassign $miss name slew
+    set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    puts [format "clock: %s slew %.1f ps over the %.0f ps limit at slow" $name $slew $limit]
+  }
+  set count 0
+  set added {}
+  dict for {net sinks} $groups {
+    set driver ""
+    foreach iterm [[$block findNet $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 172 "clock net $net has no driver"
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      lassign [$sink getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x / double($micron) / [llength $sinks]}]
+      set y [expr {$y + $sink_y / double($micron) / [llength $sinks]}]
+    }
+    set x [expr {$driver_x / double($micron) + 0.75 * ($x - $driver_x / double($micron))}]
+    set y [expr {$driver_y / double($micron) + 0.75 * ($y - $driver_y / double($micron))}]
+    incr count
+    set pins [lmap sink $sinks {get_pins [string map {\\ {}} [$sink getName]]/CLK}]
+    insert_buffer -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name ${prefix}_$count \
+      -net_name ${prefix}_net_$count -location [list $x $y]
+    set new_net [[[lindex $sinks 0] findITerm CLK] getNet]
+    $new_net setSigType CLOCK
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend added [$iterm getInst]
+      }
+    }
+  }
+  global_connect
+  foreach buffer $added {
+    $buffer setDoNotTouch 1
+  }
+  sta::delays_invalid
+  return $count
+}

@@ -85,6 +85,10 @@ export GRT_SETUP_MARGIN = 15
 # 14.0 ps); each margin is the 5 ps that the top needs, plus that worst loss and about 2 ps.
 export GRT_HOLD_MARGIN = 18
 export GRT_SRAM_HOLD_MARGIN = 24
+# Clock slew at the slow corner, in ps, for the clock repairs at global route and in the ECO. Sign-off's
+# limit is 60 ps at TT, which the flow does not load; run 20's one clock pin over it read 61.9 ps at TT and
+# 69.2 ps at SS, so 60 ps at SS leaves about 6 ps at TT.
+export CLOCK_SLEW_LIMIT = 60
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64

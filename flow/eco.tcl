@@ -118,9 +118,13 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set hold_keep [expr {[info exists ::env(ECO_HOLD_KEEP)] ? $::env(ECO_HOLD_KEEP) : $hold_margin}]
 set bare [bare_ports]
+# Run 20 kept a routed block whose one control register had 61.9 ps of clock slew at TT, over sign-off's 60.
+set clock_slew [clock_slew_misses $::env(CLOCK_SLEW_LIMIT)]
+puts "eco: [llength $clock_slew] register clock pins over $::env(CLOCK_SLEW_LIMIT) ps of slew at slow\
+  [lrange [lmap miss $clock_slew {lindex $miss 0}] 0 9]"
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] * 1e12 >= $hold_keep &&
-    [sta::max_slew_violation_count] == 0 && [llength $bare] == 0} {
-  puts "eco: no setup, hold or slew violation and no bare port, the routed database is kept as it is"
+    [sta::max_slew_violation_count] == 0 && [llength $bare] == 0 && [llength $clock_slew] == 0} {
+  puts "eco: no setup, hold, slew or clock slew violation and no bare port, the routed database is kept as it is"
   exit
 }
 
@@ -208,6 +212,10 @@ puts [format "eco: %d useful skew buffers, setup worst %.1f ps, total %.0f ps" $
 set split_buffers [split_far_clock_sinks eco_clock_split]
 estimate_buffer_nets eco_clock_split
 puts "eco: $split_buffers buffers for clock sinks far from their leaf buffer"
+set slew_buffers [split_slow_clock_sinks eco_clock_slew $::env(CLOCK_SLEW_LIMIT)]
+estimate_buffer_nets eco_clock_slew
+puts "eco: $slew_buffers buffers for clock pins over $::env(CLOCK_SLEW_LIMIT) ps of slew at slow, [llength \
+  [clock_slew_misses $::env(CLOCK_SLEW_LIMIT)]] pins left over it"
 
 # Repair slew and capacitance, setup by sizing, then hold with LVT buffers that keep the setup margin
 # The slew margin is the global route stage's, which aims under 0.26 ns against the 0.32 ns limit.

@@ -216,3 +216,19 @@ rc-compare:
 	@echo "rc-compare: timing the global route, log in $(RC_COMPARE_OUT)/global_route.log"
 	@$(RC_COMPARE_RUN) RC_COMPARE_STAGE=global_route RUN_LOG_NAME_STEM=global_route | grep --line-buffered -E '^rc-compare|ERROR|^Error'
 	@python3 flow/rc_compare.py $(RC_COMPARE_OUT) $(RC_COMPARE_RESULTS)/6_final.spef flow/config.mk
+
+# Register clock pins over the flow's clock slew limit at slow (flow/clock_slew.tcl); fails where any is left
+CLOCK_SLEW_RESULTS ?= $(FLOW_RESULTS)
+CLOCK_SLEW_STAGE ?= routed
+CLOCK_SLEW_WORK ?= $(FLOW_WORK)/clock_slew
+CLOCK_SLEW_THREADS ?= 4
+CLOCK_SLEW_OUT = $(abspath $(CLOCK_SLEW_WORK))
+
+.PHONY: clock-slew
+clock-slew:
+	@mkdir -p $(CLOCK_SLEW_OUT)
+	@set -o pipefail; $(FLOW_ORFS) NUM_CORES=$(CLOCK_SLEW_THREADS) WORK_HOME=$(CLOCK_SLEW_OUT) RESULTS_DIR=$(CLOCK_SLEW_OUT) \
+	  LOG_DIR=$(CLOCK_SLEW_OUT) REPORTS_DIR=$(CLOCK_SLEW_OUT) OBJECTS_DIR=$(CLOCK_SLEW_OUT) \
+	  CLOCK_SLEW_RESULTS=$(abspath $(CLOCK_SLEW_RESULTS)) CLOCK_SLEW_STAGE=$(CLOCK_SLEW_STAGE) \
+	  CLOCK_SLEW_SPLIT=$(CLOCK_SLEW_SPLIT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_slew.tcl \
+	  RUN_LOG_NAME_STEM=clock_slew_$(CLOCK_SLEW_STAGE) | grep --line-buffered -E '^clock-slew|^clock:|ERROR|^Error'

@@ -29,7 +29,10 @@ detailed_placement
 set skew_buffers [delay_late_registers grt_skew $setup_margin reroute_changed]
 set split_buffers [split_far_clock_sinks grt_clock_split]
 reroute_changed
-puts "timing: $skew_buffers useful skew buffers, $split_buffers buffers for far clock sinks"
+set slew_buffers [split_slow_clock_sinks grt_clock_slew $::env(CLOCK_SLEW_LIMIT)]
+reroute_changed
+puts "timing: $skew_buffers useful skew buffers, $split_buffers buffers for far clock sinks, $slew_buffers for clock\
+  pins over $::env(CLOCK_SLEW_LIMIT) ps of slew at slow"
 
 # Slew and capacitance, setup with LVT sizing, then hold with LVT buffers
 # At a margin of 5%, repair found 2 slew misses on run 07's routed parasitics where sign-off found 26 scan
