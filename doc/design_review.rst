@@ -276,6 +276,19 @@ runs are named by their ``+test`` argument; model tests by their file in
        with the bound asserted in every run; ``model/test_bursts.py``;
        equivalence of the ECO's netlist with the patched RTL (sign-off,
        runs 16 and 17)
+   * - R32
+     - The clock repairs split only clock sinks more than 40 um from their
+       driver, and the ECO kept a routed database on the Liberty slew limit
+       alone, so a control register's clock pin came to sign-off with 61.9
+       ps of slew at TT against 60 ps (run 20, release 1.2's release run).
+     - serious
+     - Every register clock pin is held to 60 ps of slew at the slow corner
+       (69.2 ps there for 61.9 at TT on that pin): the clock repairs at
+       global route and in the ECO give the pins over it a split buffer, and
+       the ECO keeps a routed database only with none over it.
+     - ``make clock-slew`` on run 20's global route and final databases
+       (three pins over, none after the split on the estimate); sign-off's
+       ``clocks`` check in the next release run, not yet run
    * - P1
      - With the macro clocks gated, working macro 0 reads address 0 at a
        prefetch and gets no edge in the next two cycles. The SRAM model's

@@ -10,7 +10,8 @@ figures here are in the specification, Floorplan and clocking.
 
 Every figure below names the run that made it. The figures here are those
 of run 15, the release run of release 1.0 (commit 17ef35c, RTL 964ea4b,
-``runs/15-release.rst``), unless another run is named. The views that you
+``runs/15-release.rst``), unless another run is named; release 1.2's are
+under Changes from release 1.1. The views that you
 integrate are the ones that ``make signoff`` writes at that commit from an
 empty build folder. When you take views from a later run, read its own
 figures from ``make views-check``, ``make pin-map`` and its run record.
@@ -293,7 +294,8 @@ instance's pins, so that a later run of the block may use its full half.
 One instance takes 71.4 mW at TT on the sign-off workload (run 15), 54.0 mW
 of it in the SRAMs, about 102 mA at 0.7 V, so six instances take 428 mW.
 The SRAMs' share comes from the kit's typical-only SRAM model, so the
-figure is an estimate.
+figure is an estimate. Release 1.2 takes 46.0 mW (run 20, under Changes
+from release 1.1).
 
 Changes from release 1.0
 ------------------------
@@ -373,29 +375,92 @@ and setup at SS +11.1 ps against +7.7 ps. Coefficient accesses answer within
 the access time of the interface document, Registers, also while a burst
 stops short.
 
-Changes from release 1.1 (release 1.2, in work)
-------------------------------------------------
+Changes from release 1.1
+------------------------
 
-Release 1.2 is not released yet. Its first implementation, run 19
-(``runs/19-gated-sram-clocks.rst``), is a new implementation from RTL with
-release 1.1's function and the same outline, pins and abstract: every
-signal pin is placed at its position in ``views/echo_canceller.lef``, and
-sign-off's rebuilt check finds the new abstract equal to it. Each SRAM is
-clocked through a clock gate of its own, only in a cycle with an access.
+Release 1.2 is a new implementation from RTL with release 1.1's function,
+cycle timing, outline, pins and abstract. Its release run, run 20 at commit
+d59409b (``runs/20-release-1.2.rst``), passed every sign-off check but
+``clocks``: one control register's clock pin has 61.9 ps of clock slew at
+TT against the limit of 60 ps. Release 1.2 is therefore not signed off, and
+its views are a candidate for your planning, not a release. Every figure in
+this section is run 20's. When release 1.2 is released, take its netlist,
+SPEF, timing models and SDC together, and time the top again with them.
 
-For your power and IR budget, run 19 gives 46.2 mW at TT on the sign-off
-workload (28.7 mW of it in the SRAMs, 25.0 mW of that the fixed 2.5 mW a
-macro), about 66 mA at 0.7 V, so six instances take 277 mW. The static drop
-is 0.89% on VDD (6.2 mV) and 0.85% on VSS (6.0 mV), which leaves the top
-14.8 and 15.0 mV of the 3%. Both figures rest on the SRAM's typical-only
-model and are estimates.
+What changed:
 
-The latest register clock of ``clk`` comes later in run 19 (398.3 ps at
-slow, against 328.5 ps in release 1.1), because the ECO delays registers
-for setup, so the views' slow model gives ``ref_valid`` a setup arc 24.6 ps
-over its budget when the neighbour is launched at the latest register. The
-budgets count from the mean arrival, from which flat timing passes. Take
-the release run's views, not run 19's, into the top.
+* Each SRAM is clocked through a clock gate of its own (ICGx4 beside its
+  branch buffer of the register tree, with a BUFx8 beside the macro), only
+  in a cycle with an access. The gate's test enable is ``scan_en``, so in
+  shift every macro sees the shift clock as the registers do. The SRAM
+  contents are not kept through a scan shift, as in release 1.1.
+* Every signal pin is placed, fixed, at its position in
+  ``views/echo_canceller.lef``. Sign-off's rebuilt check finds the new
+  abstract equal to that file, and the LEF of run 20's views equals it
+  byte for byte, so the instances in the top's floorplan take release 1.2
+  without change. ``make pin-map`` gives the same edges and spans as
+  release 1.1.
+* Every cell is placed anew, so nothing of release 1.1's placement or
+  routing is kept; the supply grid on M8 and M9 is the same.
+
+For your power and IR budget: one instance takes 46.0 mW at TT on the
+sign-off workload (28.7 mW of it in the SRAMs, 25.0 mW of that the
+fixed 2.5 mW a macro), about 66 mA at 0.7 V, so six instances take
+276 mW, against 428 mW with release 1.1. The static drop is 0.91% on VDD (6.38 mV) and 0.92% on VSS (6.45 mV), the worst at a clock buffer at (222.0, 94.2) um,
+which leaves the top 14.6 and 14.5 mV of the 3%. Both figures rest on the SRAM's
+typical-only model and are estimates.
+
+The ports keep their budgets at every corner. The figures of both releases'
+timing models from ``make views-check``, release 1.1 (run 16's excerpt,
+which run 17 gave again) / release 1.2 (run 20), in ps
+(``checks/compare_views.py`` on ``runs/16-views-check-1.1.txt`` and
+``runs/20-views-check-1.2.txt``):
+
+.. table:: Port timing and insertion latency, release 1.1 / release 1.2 (runs 16 and 20, ps)
+
+   =================== =================== ============= ============= =============
+   Ports               Figure              slow          typical       fast         
+   =================== =================== ============= ============= =============
+   rx_*, window_*      setup, used         302.4 / 313.0 210.2 / 215.0 167.4 / 168.3
+   rx_*, window_*      setup slack         204.2 / 193.6 296.4 / 291.5 339.2 / 338.2
+   rx_*, window_*      hold slack          58.7 / 43.5   37.1 / 28.9   21.8 / 15.1  
+   ref_valid, ref_data setup, used         352.4 / 366.4 250.2 / 256.6 195.0 / 200.0
+   ref_valid, ref_data setup slack         59.2 / 45.1   161.3 / 155.0 216.5 / 211.6
+   ref_valid, ref_data hold slack          66.8 / 66.0   41.4 / 38.7   25.2 / 20.3  
+   rst_n               setup, used         367.9 / 359.7 290.3 / 265.3 250.6 / 219.3
+   rst_n               setup slack         90.4 / 98.6   168.0 / 192.9 207.7 / 239.0
+   rst_n               hold slack          38.9 / 8.3    32.4 / 9.9    23.5 / 8.5   
+   axi_* inputs        setup slack         296.0 / 333.2 459.3 / 497.7 549.1 / 585.8
+   axi_* inputs        hold slack          47.8 / 53.5   34.1 / 41.6   20.3 / 30.7  
+   ctl_rst_n           setup slack         488.2 / 465.4 619.1 / 601.2 690.5 / 675.5
+   ctl_rst_n           hold slack          47.3 / 60.3   31.1 / 42.8   20.1 / 30.0  
+   clean_*             clock to output     222.7 / 252.5 154.2 / 174.7 117.1 / 132.9
+   ref_ready           clock to output     180.6 / 203.7 124.2 / 141.3 93.0 / 107.1 
+   axi_* outputs       clock to output     167.7 / 168.9 117.5 / 117.5 89.2 / 89.0  
+   clk                 insertion, earliest 248.0 / 250.1 188.9 / 187.9 154.8 / 152.4
+   clk                 insertion, latest   328.5 / 326.6 250.8 / 245.5 206.1 / 201.3
+   ctl_clk             insertion, earliest 310.3 / 294.5 230.7 / 220.7 184.4 / 177.4
+   ctl_clk             insertion, latest   372.5 / 362.7 279.6 / 272.8 225.7 / 220.8
+   =================== =================== ============= ============= =============
+
+Hold at ``rst_n`` is the least of any input in release 1.2: +8.3 ps at
+slow, +9.9 ps at typical and +8.5 ps at fast, after the check's 8 ps hold
+uncertainty, where release 1.1 had +23.5 ps or more. It is met at every
+corner with the neighbour launched at the block's earliest register clock;
+why it fell was not traced. The outputs ``clean_*`` and ``ref_ready`` leave
+up to 30 ps later than in release 1.1 and stay within their budgets. The
+views check passes every port group at every corner, and fails only on the
+empty SRAM cell, as in every release. The insertion latency of ``clk``
+moves by at most 5.3 ps and that of ``ctl_clk`` by up to 15.8 ps (earliest
+register at slow). The views' SDC names release 1.2's own reference
+registers, so take them from its views and balance the clocks to them as
+under Clocks.
+
+The scan chains keep their number and clocks. Synthesis and placement
+are new, so each chain holds 523 or 524 flip-flops on ``clk`` (chains 0,
+5 and 10 hold 523) and chain 15 holds 101 on ``ctl_clk``, 7,958 in all,
+and a pattern loads in 652 shift cycles instead of 661 (the scan shift
+check, run 20).
 
 Known limits
 ------------

@@ -796,6 +796,9 @@ flip-flops                                    route estimate to the routed extra
 Hold at global route,            24 ps        the same for SRAM inputs, where the loss was 2.6 ps on
 SRAM inputs                                   average and 14.0 ps at worst in run 13 (``make
                                               rc-compare``)
+Clock slew at the slow corner,   60 ps        sign-off's limit is 60 ps at TT, which the flow does not
+clock repairs and ECO                         load; run 20's one pin over it read 61.9 ps at TT and
+                                              69.2 ps at SS, so 60 ps at SS leaves about 6 ps at TT
 Hold kept without a new route    5 ps at FF   most of what a flat top takes from hold inside the
                                               block (the integration notes, Hold)
 Setup in the ECO                 30 ps        routing the block again took 13 ps of the repaired setup in
@@ -866,6 +869,30 @@ The changes, in order of size:
 
 With the first change alone the estimate is about 46 mW: 28.6 mW in the
 SRAMs and 17.4 mW in the logic as in release 1.1.
+
+What the change saved, estimated and measured (sign-off power at TT on the
+``workload`` run):
+
+=============================== ============ ============ ============
+Figure                          Estimate     Run 19       Run 20
+=============================== ============ ============ ============
+Ten SRAM clock pins             2.2 mW       3.67 mW      3.66 mW
+(from the SRAM's Liberty)                    (with pins,  (with pins,
+                                             leakage)     leakage)
+SRAMs with the fixed 25.0 mW    28.6 mW      28.66 mW     28.66 mW
+Clock network                   5.94 mW      5.94 mW      5.78 mW
+Sequential and combinational    11.5 mW      11.55 mW     11.51 mW
+Block                           about 46 mW  46.16 mW     45.96 mW
+Saved against release 1.1       25.4 mW      25.28 mW     25.48 mW
+(71.44 mW, run 17)
+=============================== ============ ============ ============
+
+The estimate's 2.2 mW is the clock energy alone; the measured SRAM rows
+also hold each macro's 0.129 mW of leakage and its pin transitions, 1.3 mW
+and up to 0.1 mW for the ten, so clock energy is about 2.3 mW of the 3.66.
+Run 19 is the first implementation, run 20 the release run of release 1.2
+(``runs/19-gated-sram-clocks.rst``, ``runs/20-release-1.2.rst``). The
+second change was not taken.
 
 Timing of the gates. A gate's enable is the macro's chip enable, formed
 from registers in the cycle before the access, and the gate latches it

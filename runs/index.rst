@@ -42,6 +42,9 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 18  power split of release 1.1   67ce3f1      sign-off data  +11.1    0         +13.4  -         -         -
 19  gated SRAM clocks, route     0819e65      GDS            -19.3    -70       +9.5   0         0         -
 19  gated SRAM clocks, ECO 30 ps 0819e65      GDS            +1.9     0         +13.3  0         0 deck    11,104 cells only
+20  1.2 release, global route   9413ad5      global route   +15.2    0         +17.4  0         -         -
+20  1.2 release, routed          9413ad5      GDS            +2.9     0         +5.3   0         0         -
+20  1.2 release, final           9413ad5      GDS            +6.5     0         +8.5   0         0 deck    11,010 cells only
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
@@ -51,7 +54,8 @@ Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``10-mutant-survivors.rst``, ``11-scan-enable-tree.rst``,
 ``12-route-correlation.rst``, ``13-closure-signoff.rst``,
 ``14-empty-build-signoff.rst``, ``15-release.rst``, ``16-access-bound-eco.rst``,
-``17-release-1.1.rst``, ``18-power-analysis.rst``, ``19-gated-sram-clocks.rst``. Records 11 and 12
+``17-release-1.1.rst``, ``18-power-analysis.rst``, ``19-gated-sram-clocks.rst``,
+``20-release-1.2.rst``. Records 11 and 12
 describe changes whose results are run 13's. The commit of a row is its RTL's;
 run 07 ran the flow of commit 199be6e, run 08 that of commit 9a79c2a, and run
 13 the flows of commits b115ef8 to 465d4ac, as its record gives; run 14 ran the
@@ -70,3 +74,7 @@ own check found none.
 Run 18 split run 17's sign-off power and made no layout. Run 19 ran the flow
 of commit 7b4b977 (RTL 0819e65) stage by stage, with the ECO again at
 commit 6784243; its last row is sign-off's figures on the final database.
+Run 20, the release run of release 1.2, ran the flow of commit d59409b
+(RTL 9413ad5) from an empty build; its global route and routed rows give
+the flow's own hold, the worst over both corners, and its final row is
+sign-off's figures (``SIGNOFF FAIL`` on ``clocks`` alone).

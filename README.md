@@ -17,60 +17,71 @@ control port without bound (the interface document, Received and cleaned
 subcarriers and Registers). It is made as an ECO on release 1.0's final
 database, with the same outline, pins and abstract.
 
-Release 1.2, in work, recovers power with release 1.1's function, cycle
-timing, outline, pins and abstract: each SRAM is clocked only in a cycle with
-an access, through a clock gate in its wrapper, since the kit's SRAM model
+Release 1.2 recovers power with release 1.1's function, cycle timing,
+outline, pins and abstract: each SRAM is clocked only in a cycle with an
+access, through a clock gate in its wrapper, since the kit's SRAM model
 charges its clock energy on every edge (the specification, Power). It is a
 new implementation from RTL, with every pin placed where
-`views/echo_canceller.lef` has it.
+`views/echo_canceller.lef` has it, and takes 46.0 mW at TT on the
+sign-off workload against release 1.1's 71.4 mW.
 
-<img src="runs/19-routed.png" width="600" alt="Routed layout">
+<img src="runs/20-routed.png" width="600" alt="Routed layout">
 
-The final database of run 19 ([runs/19](runs/19-gated-sram-clocks.rst)),
-release 1.2 work at RTL 0819e65: history SRAMs brown, working SRAMs dark
-blue and coefficient SRAMs green; flip-flops of the transform engine blue,
-of the canceller and updater green, of the tracker orange and of the
-control port purple; other cells grey. Release 1.0's picture, run 15, is
-`runs/routed.png`.
+The final database of release 1.2's release run, run 20
+([runs/20](runs/20-release-1.2.rst)), at commit d59409b: history SRAMs
+brown, working SRAMs dark blue and coefficient SRAMs green; flip-flops of
+the transform engine blue, of the canceller and updater green, of the
+tracker orange and of the control port purple; other cells grey. Release
+1.0's picture, run 15, is `runs/routed.png`.
 
 ## Targets and results
 
-Release 1.1's figures are those of run 17 ([runs/17](runs/17-release-1.1.rst)),
+Release 1.2's figures are those of run 20 ([runs/20](runs/20-release-1.2.rst)),
 its release run: `make signoff FLOW_SIGNOFF_ARGS=--release` from an empty
-build folder in a fresh clone of commit 2b53787. Release 1.0's, run 15's,
-are in [runs/15](runs/15-release.rst). The release 1.2 column is run 19
-([runs/19](runs/19-gated-sram-clocks.rst)): the flow of commit 7b4b977 (RTL
-0819e65) stage by stage in one build folder, with the ECO run again at
-commit 6784243, then `signoff run` on its final database, on 12 threads. It
-is a development run, not a release run.
+build folder in a fresh clone of commit d59409b, with the specification's
+locked files beside it, on 12 threads. Release 1.1's are run 17's
+([runs/17](runs/17-release-1.1.rst)), and release 1.0's, run 15's, are in
+[runs/15](runs/15-release.rst).
 
-| Target | Limit | Release 1.1 (run 17) | Release 1.2 work (run 19) | Source |
+| Target | Limit | Release 1.1 (run 17) | Release 1.2 (run 20) | Source |
 |---|---|---|---|---|
-| Power at TT, sign-off workload | at most 50.0 mW (release 1.2) | 71.4 mW, 54.0 of it in the SRAMs | 46.2 mW, 28.7 of it in the SRAMs | sign-off power, an estimate |
+| Power at TT, sign-off workload | at most 50.0 mW (release 1.2) | 71.4 mW, 54.0 of it in the SRAMs | 46.0 mW (45.96), 28.7 of it in the SRAMs | sign-off power, an estimate |
 | Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all twelve bench runs | 4 cycles, the locked bench unchanged | bench, sign-off goals |
 | Three transforms of a window, from its descriptor | at most 19,296 cycles | 15,173 | 15,173 | bench, sign-off goals |
-| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | setup +11.1 ps in func, +6.27 ns in shift | setup +1.9 ps in func, +6.25 ns in shift | sign-off |
-| Hold, every corner | 0 ps; 5 ps at FF for the top | +13.4 ps at FF in both modes | +13.3 ps at FF in both modes, +21.6 at TT, +27.8 at SS | sign-off |
-| Size | ceiling 100,000 cells | 75,715 after resynthesis; 86,387 placed cells | 76,074 after synthesis; 86,789 placed cells | sign-off |
-| Outline and abstract | frozen 324.0 x 162.0 um; `views/echo_canceller.lef` | the same outline and abstract | the same outline; the rebuilt abstract equals `views/echo_canceller.lef` | sign-off rebuilt check |
+| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | setup +11.1 ps in func, +6.27 ns in shift | setup +6.5 ps in func, +6.32 ns in shift; +145.5 ps at TT, +207.9 ps at FF | sign-off |
+| Hold, every corner | 0 ps; 5 ps at FF for the top | +13.4 ps at FF in both modes | +8.5 ps at FF in both modes, +14.5 at TT, +18.6 at SS | sign-off |
+| Clock slew, skew and port registers | clock slew at most 60 ps at TT; port registers within 5% of their clock's period from the mean | met | missed: one pin at 61.9 ps of slew at TT (`u_control_port.edge_length[5]`); clock skew 66.3 ps, port registers within 47.0 ps (`clk`, limit 48.8) and 47.8 ps (`ctl_clk`, limit 97.7) | sign-off clocks check |
+| Size | ceiling 100,000 cells | 75,715 after resynthesis; 86,387 placed cells | 76,342 after synthesis; 85,598 placed cells | sign-off |
+| Outline and abstract | frozen 324.0 x 162.0 um; `views/echo_canceller.lef` | the same outline and abstract | the same outline; the rebuilt abstract equals `views/echo_canceller.lef`, and run 20's LEF equals it byte for byte | sign-off frozen and rebuilt checks |
 | Routing | signals on M1 to M7, no DRC | 0 router violations, LVS and the DRC deck pass | 0 router violations, LVS and the DRC deck pass | sign-off |
-| SLVT share | at most 25% of cells | 4.6% | 6.5% (5,614 of 86,789) | floorplan check |
-| Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD, 1.13% on VSS | 0.89% on VDD, 0.85% on VSS (6.2 and 6.0 mV) | sign-off |
-| Bit-exact against the model | every output | twelve runs | the same twelve runs of the locked bench, and the W = 8 runs | bench |
+| SLVT share | at most 25% of cells | 4.6% | 5.7% (4,873 of 85,596) | floorplan check |
+| Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD, 1.13% on VSS | 0.91% on VDD, 0.92% on VSS (6.38 and 6.45 mV) | sign-off |
+| Bit-exact against the model | every output | twelve runs | the same twelve runs of the locked bench | bench |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%; survivors 7, 96 and 99 | 96.7% and 90.0%; survivors 7, 96 and 99 | sign-off |
-| Line and branch coverage | 90% each | 99.6% and 98.0% | 99.6% and 98.0% (1,208 of 1,213 lines, 437 of 446 branches) | sign-off |
+| Line and branch coverage | 90% each | 99.6% and 98.0% | 99.6% and 98.0% (1,208 of 1,213 lines, 434 of 443 branches) | sign-off |
 | Scan | every chain shifts | 16 chains, longest 533 | 16 chains, longest 524 (652 shift cycles) | scan shift check |
-| Hand-off views read back | every item | every item but the empty SRAM cell | fails on the empty SRAM cell and on `ref_valid` setup in the slow model (-24.6 ps, below) | `make views-check` |
-| `make signoff`, empty build | under 4 hours | missed: 4.3 hours (both releases) | not run; one pass of the stages takes 2.9 h | run 17, run 19 |
+| Hand-off views read back | every item | every item but the empty SRAM cell | every item but the empty SRAM cell | `make views-check` |
+| `make signoff`, empty build | under 4 hours | missed: 4.3 hours (both releases) | missed: 4 h 28 min on a 15-core machine, with the ECO keeping the routed database | run 17, run 20 |
 
 ## Status
 
-Release 1.2 is not released. Its RTL, bench changes, flow and a first
-implementation are in the tree; the release run (the specification's
-locked files beside a fresh clone, `make signoff FLOW_SIGNOFF_ARGS=--release`
-from an empty build folder) has not been made.
+Release 1.2 is not signed off. Its release run, run 20
+([runs/20](runs/20-release-1.2.rst)), a fresh clone of commit d59409b with
+an empty build folder and the specification's locked files beside it, ended
+`SIGNOFF FAIL echo_canceller (not signed off): 29 passed; failed: clocks`:
+one control register's clock pin, `u_control_port.edge_length[5]`, had 61.9
+ps of clock slew at TT against the limit of 60 ps. Every other check passed,
+`record` and `lock` among them, with 46.0 mW at TT against the goal of
+50.0 mW, and the project's own checks passed. The flow's ECO kept the
+routed database because its keep condition judged only the Liberty slew
+limit. Commit da34e45 holds every register clock pin to 60 ps of slew at the
+slow corner at global route and in the ECO; on run 20's databases it finds
+this pin and its two neighbours at global route and after routing, and one
+split buffer brings all three under the limit on the estimate. It has not
+run in a full flow, and the release run is to be made again at a commit
+that carries it.
 
-Done for release 1.2:
+What release 1.2 changed, from release 1.1:
 
 * The tree holds release 1.1's model, RTL, testbench and cases as its own,
   and the testbench equals the specification's locked copy. Every bench run
@@ -83,31 +94,42 @@ Done for release 1.2:
   Memories and Power; review rows P1 to P4 and Q1 to Q5). The bench's
   activity checks hold with stopped macro clocks and fail an access that
   gets no clock edge (`tests/unit/run_activity_checks.sh`).
-* Run 19: every check of the sign-off command passed but `record`, whose figures from run 17 (71.4 mW) the run moved; a `--record` run on the same database renewed `runs/signoff.csv`; 46.2 mW at TT; the rebuilt abstract equals
-  `views/echo_canceller.lef`; the floorplan check, the scan shift through
-  all 16 chains and the four-state reset check (synthesized and final
-  netlists) pass.
+* Every signal pin is placed, fixed, at its position in
+  `views/echo_canceller.lef`, and the flow hangs each SRAM's gate on the
+  register tree beside its branch buffer, with a buffer beside the macro.
+* Run 19, the first implementation, and run 20, the release run: power
+  from 71.4 mW to 46.2 and 46.0 mW at TT (the specification, Power, gives
+  the estimate and each measured figure).
 * An RTL build started from all ones no longer stops on the canceller's
   slip assertion: the assertions also wait for the reset port (commit
-  9413ad5, after run 19's synthesis).
+  9413ad5).
 * Mutant 96 is equivalent (below).
 
 Open:
 
-* The release run of release 1.2, and with it `make signoff` from an empty
-  build in one configuration against the 4-hour target. Run 19's stages
-  take 2.9 h in one pass at the ECO's new margin.
-* Routed setup came back 20 to 35 ps below the global-route estimate in
-  run 19 (5 ps in run 17), so the ECO routed the whole block twice; its
-  setup margin is now 30 ps. The cause is not traced.
-* `make views-check` fails on the slow timing model's `ref_valid` setup
-  (-24.6 ps): the check launches the neighbour at the latest register clock
-  (398.3 ps), which the ECO's 65 useful skew buffers moved 43 ps past the
-  mean, where flat timing from the mean passes with +30.5 ps. It also fails,
-  as in every release, on the empty SRAM cell.
-* The hold mend at global route did not act in run 19: the repair reached
-  its 18 ps margin in one call, so the cause of run 17's stuck endpoint at
-  `core_rst_n_q` is still not traced.
+* The release run of release 1.2 at a commit that carries the clock slew
+  repair of da34e45, which has run only on run 20's databases (the
+  global route and final databases, split placed and estimated, not routed).
+* `make signoff` from an empty build took 4 h 28 min in run 20 against the
+  project's 4 hours, on a machine where synthesis of the same netlist took
+  311 s against run 19's 178 s. One configuration, and the ECO kept the
+  routed database, so no stage ran twice.
+* Routed setup came back 12.3 ps below the global-route estimate in run 20
+  (+15.2 to +2.9 ps; run 19: 35 ps). `make rc-compare` on run 20 reads the
+  fitted wire values of `flow/wire_rc.tcl` 9.7 ps short on the net delays
+  of a path on average (standard deviation 10.8 ps) and the clock arrivals
+  35 ps late; the values are not fitted again.
+* Where the ECO must repair setup, its useful skew can move the latest
+  register clock past the mean, as in run 19, where `make views-check`
+  failed on `ref_valid` setup in the slow model. Run 20 kept its routed
+  database and passes that item; no limit on the useful skew is in the flow.
+* The hold mend at global route did not act in runs 19 and 20, since the
+  repair reached its 18 ps margin in one call, so the cause of runs 14 and
+  17's stuck endpoint at `core_rst_n_q` is still not traced.
+* Hold at the `rst_n` port in run 20's timing models is +8.3 ps at slow and
+  +8.5 ps at fast, against +38.9 and +23.5 ps in release 1.1; why it fell
+  is not traced.
+* `make views-check` fails, as in every release, on the empty SRAM cell.
 * Holding idle registers was not taken: it saves at most their switching
   power (0.41 mW for all registers in release 1.1).
 * The sign-off command refuses `--record` and `--release` in one run.
@@ -136,6 +158,7 @@ passes with the mutant in the sign-off's mutant check, `stall` among them.
 |---|---|---|---|
 | 1.0 | 17ef35c (RTL 964ea4b) | run 15, flow from RTL | `SIGNOFF PASS echo_canceller` with `--release` |
 | 1.1 | 2b53787 | run 17, ECO on release 1.0's final database | `SIGNOFF PASS echo_canceller_access_bound` with `--release` |
+| 1.2 (candidate) | d59409b | run 20, flow from RTL | not signed off: run 20 ended `SIGNOFF FAIL` on `clocks` alone (one clock pin at 61.9 ps of slew at TT against 60) |
 
 Every release keeps the abstract `views/echo_canceller.lef`. You rebuild a
 release from its own commit, in a clone with an empty build folder:
@@ -144,17 +167,23 @@ release from its own commit, in a clone with an empty build folder:
 git clone <this repository> release && cd release
 git checkout 17ef35c            # release 1.0, or 2b53787 for release 1.1
 make signoff FLOW_SIGNOFF_ARGS=--release
+make views-check
 ```
 
 At 17ef35c this builds and signs off release 1.0. At 2b53787 it rebuilds
 release 1.0, makes the 1.1 ECO on it and signs off both
 (`signoff/echo_canceller_access_bound.toml` is release 1.1's
-configuration). The specification's locked files now hold release 1.1's
+configuration). The specification's locked files hold release 1.1's
 testbench, which neither commit has in `tb/`, so with the locked files
 beside the clone the `lock` check of those runs fails on
 `tb/echo_canceller_tb.sv`. Their release sign-off is therefore run with no
 locked files beside the clone, where `lock` does not apply, as CI runs, and
 every other check judges as at release.
+
+From the tree, the same two commands build release 1.2 in one
+configuration, `signoff/echo_canceller.toml`, whose testbench equals the
+locked one, so with the locked files beside the clone every check, `lock`
+among them, judges as at release. Run 20 did so at d59409b.
 
 ## Using the repository
 
@@ -175,6 +204,7 @@ NumPy, and the ASAP7 kit of the flow's platform. `.ci/run` installs the rest.
 | `make views-lef` | writes `views/echo_canceller.lef` from the built views (only where the abstract is meant to change) |
 | `make port-paths` | lists every path from a port to a macro pin or to a port, in both modes, and fails on any (placed database) |
 | `make rc-compare` | global-route estimate against the routed extraction, as RST tables |
+| `make clock-slew` | lists the register clock pins over the flow's clock slew limit at slow on the routed (or, with `CLOCK_SLEW_STAGE=global_route`, the global route) database and fails on any; `CLOCK_SLEW_SPLIT=1` splits them as the ECO does and lists them again on the estimate |
 | `make views-check`, `make views-check-fails` | reads the hand-off views back as a top would, and shows the check failing on damaged copies |
 | `make pin-map` | the LEF's signal pins by edge, layer and port group, as an RST table; fails on a pin off the die edge |
 | `make pictures` | the routed layout, congestion and IR drop pictures of the last run |
