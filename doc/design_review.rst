@@ -287,8 +287,9 @@ runs are named by their ``+test`` argument; model tests by their file in
        global route and in the ECO give the pins over it a split buffer, and
        the ECO keeps a routed database only with none over it.
      - ``make clock-slew`` on run 20's global route and final databases
-       (three pins over, none after the split on the estimate); sign-off's
-       ``clocks`` check in the next release run, not yet run
+       (three pins over; none after the split, routed globally on the first
+       and estimated from placement on the second); sign-off's ``clocks``
+       check in the next release run, not yet run
    * - P1
      - With the macro clocks gated, working macro 0 reads address 0 at a
        prefetch and gets no edge in the next two cycles. The SRAM model's

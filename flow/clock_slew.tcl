@@ -1,7 +1,8 @@
 # Register clock pins over the flow's clock slew limit, on a routed or a global route database
 # CLOCK_SLEW_STAGE routed reads 6_final.odb with its SPEF; global_route reads 5_1_grt.odb with the global
-# route estimate of flow/wire_rc.tcl. With CLOCK_SLEW_SPLIT = 1 the pins over the limit then get the ECO's
-# split buffers, placed and estimated but not routed, and the pins are listed again.
+# route estimate of flow/wire_rc.tcl. With CLOCK_SLEW_SPLIT = 1 the pins over the limit then get split
+# buffers and are listed again: on the routed database as in the ECO, placed and estimated from placement but
+# not routed; on the global route database as in the global route stage, routed globally again.
 # Exits with status 1 where a pin stays over the limit, and 2 where the database or its timing is missing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -50,7 +51,20 @@ proc report_misses {label} {
   return [llength $misses]
 }
 set count [report_misses "$stage database"]
-if {$count > 0 && [info exists ::env(CLOCK_SLEW_SPLIT)] && $::env(CLOCK_SLEW_SPLIT) eq "1"} {
+if {$count > 0 && [info exists ::env(CLOCK_SLEW_SPLIT)] && $::env(CLOCK_SLEW_SPLIT) eq "1" && $stage eq "global_route"} {
+  # The global route stage's own sequence: route globally, split, route the changed nets and estimate them
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route
+  source [file join $::env(FLOW_ROOT) flow wire_rc.tcl]
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  detailed_placement
+  set buffers [split_slow_clock_sinks grt_clock_slew $limit]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "clock-slew: $buffers split buffers"
+  set count [report_misses "after the split, routed globally"]
+} elseif {$count > 0 && [info exists ::env(CLOCK_SLEW_SPLIT)] && $::env(CLOCK_SLEW_SPLIT) eq "1"} {
   # As in the ECO, the fillers go first, so that the placer finds room for the new buffers.
   remove_fillers
   detailed_placement

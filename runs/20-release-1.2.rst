@@ -115,8 +115,12 @@ only to 60.3 ps at TT. Commit da34e45 adds ``CLOCK_SLEW_LIMIT`` (60 ps at
 the slow corner) to the clock repairs at global route and in the ECO, and
 to the ECO's keep condition; ``make clock-slew CLOCK_SLEW_SPLIT=1`` on the
 final database buffers the three pins with one BUFx6f and lists none over
-the limit on the placement estimate of the new nets. It has not been
-routed or signed off.
+the limit on the placement estimate of the new nets, and ``make clock-slew
+CLOCK_SLEW_STAGE=global_route CLOCK_SLEW_SPLIT=1`` on the global route
+database routes it globally again as the global route stage does (the three
+pins read 65.2, 73.8 and 65.4 ps after that fresh global route), splits
+them with one buffer, routes the new nets globally and lists none over the
+limit. The repair has not been routed in detail or signed off.
 
 ============================== =============== ===============
 Timing (sign-off)              func            shift

@@ -77,7 +77,8 @@ routed database because its keep condition judged only the Liberty slew
 limit. Commit da34e45 holds every register clock pin to 60 ps of slew at the
 slow corner at global route and in the ECO; on run 20's databases it finds
 this pin and its two neighbours at global route and after routing, and one
-split buffer brings all three under the limit on the estimate. It has not
+split buffer brings all three under the limit, routed globally at global
+route and on the placement estimate after routing. It has not
 run in a full flow, and the release run is to be made again at a commit
 that carries it.
 
