@@ -243,8 +243,10 @@ with +45.1 ps, since the ECO added no useful skew here::
     FAIL gds/references: 1 referenced cells without geometry in the view or the libraries: fakeram_256x128 (10 placed at the top)
     views check: FAIL, 1 items failed (gds/references), 16 s
 
-The LEF of the views equals ``views/echo_canceller.lef`` byte for byte, and
-``make pin-map`` passed with the same edges and spans as release 1.1. The
+The LEF of the views equals ``views/echo_canceller.lef`` byte for byte,
+``make pin-map`` passed with the same edges and spans as release 1.1, and
+``make views-check-fails`` on these views failed on each of its five
+damages, as it must. The
 whole views check log is ``20-views-check-1.2.txt``.
 
 ``make power-units`` split the sign-off power by group, unit and register
@@ -260,8 +262,6 @@ What failed or was not run
   da34e45 ran only on this run's databases, without routing.
 * ``make signoff`` took 4 h 28 min against the project's 4 hours.
 * ``make views-check`` fails on the empty SRAM cell.
-* ``make views-check-fails`` was not run on these views; run 17 ran it at
-  the same check script.
 * The causes of the lower hold at ``rst_n`` in the timing models and of
   the 12.3 ps that routing took from the global route's setup are not
   traced beyond the comparison above.
