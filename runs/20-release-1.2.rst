@@ -10,8 +10,9 @@ It ran
 1. ``make signoff FLOW_SIGNOFF_ARGS=--release``: every stage from
    synthesis to GDS and the views, the sign-off run with ``--release``, and
    the project's own checks on the final database;
-2. ``make views-check`` on its views, ``make pin-map`` on its LEF and
-   ``checks/compare_views.py`` against release 1.1's excerpt;
+2. ``make views-check`` and ``make views-check-fails`` on its views,
+   ``make pin-map`` on its LEF and ``checks/compare_views.py`` against
+   release 1.1's excerpt;
 3. ``make power-units`` on its sign-off run (``20-power-units.rst``),
    ``make pictures``, and ``make rc-compare`` on its global route and routed
    databases, on 3 threads beside the ECO stage.
