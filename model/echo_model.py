@@ -265,7 +265,7 @@ def split_bursts(subcarriers, resets=()):
     # subcarriers holds (edge, tag) of every accepted subcarrier in time order, resets the first low edge of
     # each core reset. A burst ends with its 2,048th subcarrier, at a tag change, at a core reset, or at the
     # limit, BURST_LIMIT edges after its first subcarrier, and each end by the limit is a length error. A run
-    # of one tag ends as a burst did before the limit existed. It is a length error of its own when it spans
+    # of one tag ends only at a tag change or a core reset. It is a length error of its own when it spans
     # more than BURST_SPAN edges while no limit has fallen inside it, and it is what the timing condition
     # judges, so that a late subcarrier does not count as a new start.
     resets = sorted(resets)
@@ -322,8 +322,6 @@ def split_bursts(subcarriers, resets=()):
         previous = time
         if len(burst.members) == N:
             finish(time, "count")
-        if run.count == N:
-            run = None
 
     # Close the last burst
     if burst is not None:

@@ -65,11 +65,22 @@ check("core reset before the limit", burst(13, 0, 1000), [(13, 0, 2000, "reset",
 check("run counted once across its late bursts", burst(14, 0, 1) + burst(14, 5000, 2047, 2),
       [(14, 0, LIMIT, "limit", 1), (14, 5000, 5000 + LIMIT, "limit", 2047)], [LIMIT, 5000 + LIMIT])
 late = burst(15, 0, 1) + burst(15, LIMIT, N) + [(6145, 15), (10241, 15)] + burst(16, 10300, N)
-check("run that begins inside a late burst is judged on its own", late,
+check("late subcarriers after 2,048 of a marked run are not counted", late,
       [(15, 0, LIMIT, "limit", 1), (15, LIMIT, LIMIT + N - 1, "count", N), (15, 6145, 6145 + LIMIT, "limit", 2),
-       (16, 10300, 10300 + N - 1, "count", N)], [LIMIT, 10241, 6145 + LIMIT])
+       (16, 10300, 10300 + N - 1, "count", N)], [LIMIT, 6145 + LIMIT])
 _, runs, _ = model.split_bursts(late)
-results.check("runs follow the tag and the count of 2,048", [(r.tag, r.start) for r in runs]
-              == [(15, 0), (15, 6144), (16, 10300)], f"{[(r.tag, r.start) for r in runs]}")
+results.check("runs end only at a tag change", [(r.tag, r.start) for r in runs] == [(15, 0), (16, 10300)],
+              f"{[(r.tag, r.start) for r in runs]}")
+
+# A run continues past 2,048 subcarriers, so its age keeps growing
+check("subcarrier 4,200 cycles into an unmarked run of 2,051", burst(7, 0, N) + [(3000, 7), (4200, 7), (4300, 7)],
+      [(7, 0, N - 1, "count", N), (7, 3000, 3000 + LIMIT, "limit", 3)], [4200, 3000 + LIMIT])
+marked = burst(95, 0, 184) + burst(95, 12000, N) + burst(95, 27260, 900, 2) + burst(96, 29060, N)
+check("marked run continued by two bursts counts only its limit", marked,
+      [(95, 0, LIMIT, "limit", 184), (95, 12000, 12000 + N - 1, "count", N), (95, 27260, 29060, "tag", 900),
+       (96, 29060, 29060 + N - 1, "count", N)], [LIMIT])
+_, runs, _ = model.split_bursts(marked)
+results.check("a run of one tag spans its bursts", [(r.tag, r.start) for r in runs] == [(95, 0), (96, 29060)],
+              f"{[(r.tag, r.start) for r in runs]}")
 
 results.finish()

@@ -54,6 +54,7 @@ module boundary_tracker (
   localparam logic [12:0] BURST_LENGTH_LIMIT = 13'd4096;
   localparam logic [10:0] BURST_SKEW_LIMIT = 11'd1600;
   localparam logic [10:0] LAST_INDEX = 11'd2047;
+  localparam int HISTORY_WORDS = 50;
 
   localparam int BURSTS_CANCELLED = 0;
   localparam int BURSTS_PASSED = 1;
@@ -171,19 +172,23 @@ module boundary_tracker (
   logic [7:0]        tap_tag;
   logic              stream_active;
   logic [7:0]        stream_tag;
-  logic [10:0]       stream_index;
   logic [12:0]       stream_age;
   logic              stream_long;
   logic              stream_begins;
   logic              stream_too_long;
+  logic              segment_active;
+  logic [10:0]       segment_index;
+  logic              segment_begins;
 
   logic [10:0]       since_descriptor;
   logic              burst_late;
-  logic [1:0]        watch_valid;
-  logic [1:0][10:0]  watch_age;
-  logic [1:0]        watch_valid_next;
-  logic [1:0][10:0]  watch_age_next;
-  logic              watch_expired;
+  logic [5:0]        history_word;
+  logic [4:0]        history_bit;
+  logic              history_full;
+  logic [HISTORY_WORDS-1:0][31:0] late_history;
+  logic              history_late;
+  logic              history_valid;
+  logic              late_expired;
 
   logic              cancelled_event;
   logic              passed_event;
@@ -385,7 +390,7 @@ module boundary_tracker (
   // The owner's burst counts as started in the cycle after its first subcarrier
   // is accepted, a cycle before the canceller reports it. A burst at the last
   // cycle that the time-out allows is then never flushed under the canceller.
-  assign owner_burst_begins = owner_ready & stream_begins & (tap_tag == owner_tag);
+  assign owner_burst_begins = owner_ready & segment_begins & (tap_tag == owner_tag);
   assign owner_timed_out = owner_ready & ~owner_started & ~owner_burst_begins & (owner_age >= TIMEOUT_CYCLES);
   assign owner_release = owner_released | owner_timed_out;
   assign owner_done = owner_valid & ~owner_ready & engine_done;
@@ -456,7 +461,8 @@ module boundary_tracker (
   // Follow the received bursts for the length condition
   // A burst that the canceller ends at the limit is counted there, and its
   // run of one tag is marked long so that a late subcarrier is not counted
-  // again. The mark is kept also when a run begins in that cycle.
+  // again. The mark is kept also when a run begins in that cycle. A run ends
+  // only at a subcarrier of another tag or at a core reset.
   always_ff @(posedge clk) begin
     tap_valid <= rx_valid & port_rst_n;
     if (rx_valid) begin
@@ -475,9 +481,6 @@ module boundary_tracker (
       stream_active <= 1'b1;
       stream_long <= burst_expires;
     end else begin
-      if (tap_valid) begin
-        stream_active <= stream_index != LAST_INDEX;
-      end
       stream_long <= stream_long | stream_too_long | burst_expires;
     end
   end
@@ -485,62 +488,83 @@ module boundary_tracker (
   always_ff @(posedge clk) begin
     if (stream_begins) begin
       stream_tag <= tap_tag;
-      stream_index <= 11'd1;
       stream_age <= 13'd1;
-    end else begin
-      if (tap_valid) begin
-        stream_index <= stream_index + 11'd1;
-      end
-      if (stream_active & (stream_age != 13'h1FFF)) begin
-        stream_age <= stream_age + 13'd1;
-      end
+    end else if (stream_active & (stream_age != 13'h1FFF)) begin
+      stream_age <= stream_age + 13'd1;
     end
   end
 
-  // Watch burst starts against descriptors
-  // Two watches cover a second burst that starts while the first waits.
-  assign burst_late = stream_begins & ~descriptor_valid & (since_descriptor > BURST_SKEW_LIMIT);
-  assign watch_expired = watch_valid[0] & (watch_age[0] > BURST_SKEW_LIMIT);
+  // Follow the canceller's bursts of 2,048 subcarriers for the time-out
+  // A segment ends after its 2,048th subcarrier, as the canceller's burst
+  // does, so that the owner sees its burst begin a cycle before the canceller
+  // reports it.
+  assign segment_begins = tap_valid & (~segment_active | (tap_tag != stream_tag));
 
-  always_comb begin
-    watch_valid_next = watch_valid;
-    watch_age_next[0] = watch_age[0] + 11'd1;
-    watch_age_next[1] = watch_age[1] + 11'd1;
-    if (watch_expired) begin
-      watch_valid_next[0] = watch_valid[1];
-      watch_valid_next[1] = 1'b0;
-      watch_age_next[0] = watch_age[1] + 11'd1;
-    end
-    if (descriptor_valid) begin
-      watch_valid_next = 2'b00;
-    end
-    if (burst_late) begin
-      if (watch_valid_next[0]) begin
-        watch_valid_next[1] = 1'b1;
-        watch_age_next[1] = 11'd1;
-      end else begin
-        watch_valid_next[0] = 1'b1;
-        watch_age_next[0] = 11'd1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      segment_active <= 1'b0;
+    end else if (segment_begins) begin
+      segment_active <= 1'b1;
+    end else if (tap_valid) begin
+      segment_active <= segment_index != LAST_INDEX;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (segment_begins) begin
+      segment_index <= 11'd1;
+    end else if (tap_valid) begin
+      segment_index <= segment_index + 11'd1;
+    end
+  end
+
+  // Judge every burst start against the descriptors
+  // A late start is counted 1,601 cycles later if no descriptor came in
+  // between. The starts of the last 1,600 cycles are kept in fifty 32-bit
+  // shift registers, of which only the one that the pointer selects is
+  // clocked, and the top bit of that word is the start of 1,600 cycles ago.
+  assign burst_late = stream_begins & ~descriptor_valid & (since_descriptor > BURST_SKEW_LIMIT);
+  assign late_expired = history_valid & history_late & (since_descriptor > BURST_SKEW_LIMIT);
+
+  always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       since_descriptor <= 11'h7FF;
-      watch_valid <= 2'b00;
+      history_word <= 6'd0;
+      history_bit <= 5'd0;
+      history_full <= 1'b0;
+      history_valid <= 1'b0;
     end else begin
       if (descriptor_valid) begin
         since_descriptor <= 11'd1;
       end else if (since_descriptor != 11'h7FF) begin
         since_descriptor <= since_descriptor + 11'd1;
       end
-      watch_valid <= watch_valid_next;
+      history_bit <= history_bit + 5'd1;
+      if (history_bit == 5'd31) begin
+        history_word <= (history_word == 6'(HISTORY_WORDS - 1)) ? 6'd0 : history_word + 6'd1;
+        history_full <= history_full | (history_word == 6'(HISTORY_WORDS - 1));
+      end
+      history_valid <= history_full;
     end
   end
 
   always_ff @(posedge clk) begin
-    watch_age <= watch_age_next;
+    history_late <= late_history[history_word][31];
+  end
+
+  for (genvar w = 0; w < HISTORY_WORDS; w++) begin : g_history
+    logic history_clk;
+
+    clock_gate u_history_gate (
+      .clk(clk),
+      .enable(history_word == 6'(w)),
+      .scan_en(scan_en),
+      .gated_clk(history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      late_history[w] <= {late_history[w][30:0], burst_late};
+    end
   end
 
   // Count events
@@ -565,7 +589,7 @@ module boundary_tracker (
       counter_values[DESCRIPTORS_DROPPED] <= saturating_add(counter_values[DESCRIPTORS_DROPPED], 2'(descriptor_lost));
       counter_values[LEAD_ERRORS] <= saturating_add(counter_values[LEAD_ERRORS], 2'(lead_event));
       counter_values[BURST_LENGTH_ERRORS] <= saturating_add(counter_values[BURST_LENGTH_ERRORS], 2'(stream_too_long | burst_expires));
-      counter_values[BURST_TIMING_ERRORS] <= saturating_add(counter_values[BURST_TIMING_ERRORS], 2'(watch_expired));
+      counter_values[BURST_TIMING_ERRORS] <= saturating_add(counter_values[BURST_TIMING_ERRORS], 2'(late_expired));
       if (owner_done & (transform_cycles > counter_values[TRANSFORM_CYCLES])) begin
         counter_values[TRANSFORM_CYCLES] <= transform_cycles;
       end

@@ -93,6 +93,7 @@ module control_port (
   logic        ctl_rst_n_q;
   logic        core_reset;
   logic        core_reset_seen;
+  logic        core_reset_any;
   port_state_t state;
   port_state_t state_next;
   logic        coefficient_error;
@@ -106,6 +107,21 @@ module control_port (
   logic        launch_read;
   logic        launch;
   logic        coefficient_finish;
+  logic        queued;
+  logic        queued_next;
+  logic        queue_owned;
+  logic        queue_owned_next;
+  logic        wait_finish;
+  logic        wait_ack;
+  logic        pend_valid;
+  logic        pend_load;
+  logic        pend_launch;
+  logic        pend_write;
+  logic [10:0] pend_index;
+  logic [31:0] pend_wdata;
+  logic        load_write;
+  logic        pend_free;
+  logic        queue_enter;
   logic        control_write;
   logic        edge_write;
   logic        read_load;
@@ -131,12 +147,25 @@ module control_port (
   // acknowledge up, so the port waits for the acknowledge.
   assign core_reset = ~core_rst_n;
   assign core_reset_seen = (~core_rst_n & ~coef_writing) | ~core_rst_n_q;
+  assign core_reset_any = ~core_rst_n | ~core_rst_n_q;
 
   // Decode the presented accesses
   assign write_request = axi_awvalid & axi_wvalid;
   assign write_target = decode(axi_awaddr);
   assign read_target = decode(axi_araddr);
   assign handshake_idle = ~coef_req & ~coef_ack;
+
+  // Queue an access behind an abandoned one
+  // A request abandoned by a control reset stays raised until the canceller
+  // answers it, so a coefficient access presented meanwhile waits in the
+  // pending slot, and one presented while the slot holds another abandoned
+  // access waits unlatched until the slot moves on. The slot keeps its
+  // access through a control reset, which then reaches the SRAM after the
+  // first, and loses it to a core reset, which finds it not made.
+  assign pend_launch = pend_valid & handshake_idle & ~core_reset_any;
+  assign wait_finish = queued ? core_reset_any : coefficient_finish;
+  assign wait_ack = ~queued & coef_ack;
+  assign pend_free = ~pend_valid | pend_launch;
   assign counter_index = axi_araddr[5:2] - 4'd4;
 
   // Choose the next access step
@@ -146,8 +175,12 @@ module control_port (
     coefficient_error_next = coefficient_error;
     launch_write = 1'b0;
     launch_read = 1'b0;
+    queued_next = queued & ~(queue_owned & pend_launch);
+    queue_owned_next = queue_owned | pend_launch;
+    queue_enter = 1'b0;
     case (state)
       PORT_IDLE: begin
+        queued_next = 1'b0;
         if (!ctl_rst_n | !ctl_rst_n_q) begin
           state_next = PORT_IDLE;
         end else if (write_request) begin
@@ -156,9 +189,12 @@ module control_port (
           end else if (core_reset) begin
             state_next = PORT_WRITE_ACCEPT;
             coefficient_error_next = 1'b1;
-          end else if (handshake_idle) begin
+          end else begin
             state_next = PORT_WRITE_WAIT;
-            launch_write = 1'b1;
+            launch_write = handshake_idle & ~pend_valid;
+            queued_next = ~launch_write;
+            queue_owned_next = pend_free;
+            queue_enter = ~launch_write & pend_free;
           end
         end else if (axi_arvalid) begin
           if (read_target != TARGET_COEFFICIENT) begin
@@ -166,16 +202,20 @@ module control_port (
           end else if (core_reset) begin
             state_next = PORT_READ_ACCEPT;
             coefficient_error_next = 1'b1;
-          end else if (handshake_idle) begin
+          end else begin
             state_next = PORT_READ_WAIT;
-            launch_read = 1'b1;
+            launch_read = handshake_idle & ~pend_valid;
+            queued_next = ~launch_read;
+            queue_owned_next = pend_free;
+            queue_enter = ~launch_read & pend_free;
           end
         end
       end
       PORT_WRITE_WAIT: begin
-        if (coefficient_finish) begin
+        if (wait_finish) begin
           state_next = PORT_WRITE_ACCEPT;
-          coefficient_error_next = ~coef_ack;
+          queued_next = 1'b0;
+          coefficient_error_next = ~wait_ack;
         end
       end
       PORT_WRITE_ACCEPT: begin
@@ -187,9 +227,10 @@ module control_port (
         end
       end
       PORT_READ_WAIT: begin
-        if (coefficient_finish) begin
+        if (wait_finish) begin
           state_next = PORT_READ_ACCEPT;
-          coefficient_error_next = ~coef_ack;
+          queued_next = 1'b0;
+          coefficient_error_next = ~wait_ack;
         end
       end
       PORT_READ_ACCEPT: begin
@@ -206,7 +247,13 @@ module control_port (
     endcase
   end
 
-  assign launch = launch_write | launch_read;
+  assign launch = launch_write | launch_read | pend_launch;
+
+  // Fill the pending slot on entry or when it moves on
+  assign pend_load = queue_enter
+                   | (((state == PORT_WRITE_WAIT) | (state == PORT_READ_WAIT)) & queued & ~queue_owned & pend_launch
+                      & ctl_rst_n);
+  assign load_write = (state == PORT_IDLE) ? write_request : (state == PORT_WRITE_WAIT);
 
   // An acknowledge seen together with the core reset wins, because the
   // canceller acknowledges only an access that it has made.
@@ -255,16 +302,20 @@ module control_port (
     endcase
   end
 
-  assign read_load = ((state == PORT_READ_WAIT) & coefficient_finish) | (state == PORT_READ_ACCEPT);
+  assign read_load = ((state == PORT_READ_WAIT) & wait_finish) | (state == PORT_READ_ACCEPT);
 
   // Step the access
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n_q) begin
       state <= PORT_IDLE;
       coefficient_error <= 1'b0;
+      queued <= 1'b0;
+      queue_owned <= 1'b0;
     end else begin
       state <= state_next;
       coefficient_error <= coefficient_error_next;
+      queued <= queued_next;
+      queue_owned <= queue_owned_next;
     end
   end
 
@@ -307,10 +358,14 @@ module control_port (
     coef_req <= launch | (coef_req & ~coef_ack & ~core_reset_seen);
   end
 
+  always_ff @(posedge ctl_clk) begin
+    pend_valid <= pend_load | (pend_valid & ~pend_launch & ~core_reset_any);
+  end
+
   // Gate the register and data flops
   // The enable covers every cycle that can load them, from the AXI valids and
   // the state alone, so that the core reset input stays off the gate's enable.
-  assign register_enable = ~ctl_rst_n_q | axi_awvalid | axi_arvalid | (state != PORT_IDLE);
+  assign register_enable = ~ctl_rst_n_q | axi_awvalid | axi_arvalid | (state != PORT_IDLE) | pend_valid;
 
   clock_gate u_register_gate (
     .clk(ctl_clk),
@@ -336,7 +391,7 @@ module control_port (
       end
       if (read_load) begin
         if (state == PORT_READ_WAIT) begin
-          axi_rdata <= coef_ack ? coef_rdata : 32'd0;
+          axi_rdata <= wait_ack ? coef_rdata : 32'd0;
         end else begin
           axi_rdata <= read_value;
         end
@@ -346,10 +401,22 @@ module control_port (
 
   // Latch the coefficient request
   always_ff @(posedge register_clk) begin
-    if (launch) begin
+    if (pend_launch) begin
+      coef_write <= pend_write;
+      coef_index <= pend_index;
+      coef_wdata <= pend_wdata;
+    end else if (launch) begin
       coef_write <= launch_write;
       coef_index <= launch_write ? axi_awaddr[12:2] : axi_araddr[12:2];
       coef_wdata <= axi_wdata;
+    end
+  end
+
+  always_ff @(posedge register_clk) begin
+    if (pend_load) begin
+      pend_write <= load_write;
+      pend_index <= load_write ? axi_awaddr[12:2] : axi_araddr[12:2];
+      pend_wdata <= axi_wdata;
     end
   end
 
