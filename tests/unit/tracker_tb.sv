@@ -343,6 +343,34 @@ module tracker_tb;
     repeat (count) step();
   endtask
 
+  // Step until the next edge is the given one
+  task automatic wait_for_edge(input int edge_number);
+    check(cycle < edge_number, $sformatf("schedule reached edge %0d late, at edge %0d", edge_number, cycle));
+    while (cycle < edge_number - 1) step();
+  endtask
+
+  // Send one subcarrier sampled at the given edge
+  task automatic send_subcarrier_at(input logic [7:0] tag, input int edge_number);
+    wait_for_edge(edge_number);
+    send_subcarriers(tag, 1, 1);
+  endtask
+
+  // Send a descriptor sampled at the given edge
+  task automatic send_descriptor_at(input logic [7:0] tag, input int edge_number);
+    wait_for_edge(edge_number - 1);
+    send_descriptor(tag, 0);
+  endtask
+
+  // Pulse the canceller's limit for a burst whose first subcarrier was
+  // sampled at the given edge, in the cycle that classifies a subcarrier
+  // taken 4,097 edges later
+  task automatic expire_burst(input int first_edge);
+    wait_for_edge(first_edge + 4098);
+    burst_expires <= 1'b1;
+    step();
+    burst_expires <= 1'b0;
+  endtask
+
   task automatic wait_prepared(input int limit);
     int waited;
     waited = 0;
@@ -369,6 +397,10 @@ module tracker_tb;
   initial begin
     int count;
     int starts_before;
+    int origin;
+    int resumed;
+    int resume_offsets [2] = '{12500, 13990};
+    int spacings [3] = '{800, 100, 1599};
 
     $display("tracker_tb: reset and ref_ready");
     reset_core(3);
@@ -757,6 +789,133 @@ module tracker_tb;
     send_subcarriers(8'd80, 1948, 1);
     wait_cycles(10);
     check_counter(7, 0, "BURST_LENGTH_ERRORS");
+
+    $display("tracker_tb: runs of one tag past 2,048 subcarriers");
+    reset_core(2);
+    origin = cycle + 10;
+    wait_for_edge(origin);
+    send_subcarriers(8'd7, 2048, 1);
+    send_subcarrier_at(8'd7, origin + 3000);
+    send_subcarrier_at(8'd7, origin + 4200);
+    send_subcarrier_at(8'd7, origin + 4300);
+    expire_burst(origin + 3000);
+    wait_for_edge(origin + 7300);
+    check_counter(7, 2, "BURST_LENGTH_ERRORS with subcarriers 4,200 and 4,300 cycles into a run of tag 7 and the limit of its second burst");
+    check_counter(8, 1, "BURST_TIMING_ERRORS with one run of tag 7 and no descriptor");
+
+    // Resume a run of tag 95 well after the limit ended its first burst
+    foreach (resume_offsets[i]) begin
+      reset_core(2);
+      origin = cycle + 10;
+      send_descriptor_at(8'd95, origin);
+      wait_for_edge(origin + 400);
+      send_subcarriers(8'd95, 300, 1);
+      expire_burst(origin + 400);
+      send_descriptor_at(8'd96, origin + 12400);
+      wait_for_edge(origin + resume_offsets[i]);
+      send_subcarriers(8'd95, 2048, 1);
+      wait_cycles(3000);
+      check_counter(8, 0, $sformatf("BURST_TIMING_ERRORS with a run of tag 95 resumed %0d cycles after the first descriptor", resume_offsets[i]));
+      check_counter(7, 1, $sformatf("BURST_LENGTH_ERRORS with a run of tag 95 resumed %0d cycles after the first descriptor", resume_offsets[i]));
+    end
+
+    // Keep the mark of the limit over every later subcarrier of the run
+    reset_core(2);
+    origin = cycle + 10;
+    wait_for_edge(origin);
+    send_subcarriers(8'd95, 184, 1);
+    expire_burst(origin);
+    resumed = origin + 12000;
+    wait_for_edge(resumed);
+    send_subcarriers(8'd95, 2048, 1);
+    wait_for_edge(resumed + 15260);
+    send_subcarriers(8'd95, 900, 2);
+    send_subcarriers(8'd96, 2048, 1);
+    wait_cycles(2000);
+    check_counter(7, 1, "BURST_LENGTH_ERRORS with a run of tag 95 marked by the limit and resumed twice");
+    check_counter(8, 2, "BURST_TIMING_ERRORS with runs of tags 95 and 96 and no descriptor");
+
+    $display("tracker_tb: many late bursts judged at once");
+    reset_core(2);
+    for (int k = 0; k < 200; k++) begin
+      send_subcarriers(8'(k), 1, 3);
+    end
+    wait_cycles(2400);
+    check_counter(8, 200, "BURST_TIMING_ERRORS after 200 late bursts 3 cycles apart");
+
+    foreach (spacings[i]) begin
+      reset_core(2);
+      for (int k = 0; k < 10; k++) begin
+        send_subcarriers(8'(10 + k), 1, spacings[i]);
+      end
+      wait_cycles(1700);
+      check_counter(8, 10, $sformatf("BURST_TIMING_ERRORS after ten late bursts %0d cycles apart", spacings[i]));
+    end
+
+    $display("tracker_tb: a descriptor against many late bursts");
+    // Clear 50 late starts 10 cycles apart with a descriptor 1,000 cycles
+    // after the first
+    reset_core(2);
+    origin = cycle + 10;
+    for (int k = 0; k < 50; k++) begin
+      send_subcarrier_at(8'(100 + k), origin + 10 * k);
+    end
+    send_descriptor_at(8'd150, origin + 1000);
+    wait_for_edge(origin + 2700);
+    check_counter(8, 0, "BURST_TIMING_ERRORS after 50 late bursts and a descriptor 1,000 cycles after the first");
+
+    // Put the descriptor 1,845 cycles after the first start, so that the
+    // 25 starts up to 1,605 cycles before it count
+    reset_core(2);
+    origin = cycle + 10;
+    for (int k = 0; k < 50; k++) begin
+      send_subcarrier_at(8'(100 + k), origin + 10 * k);
+    end
+    send_descriptor_at(8'd150, origin + 1845);
+    wait_for_edge(origin + 3545);
+    check_counter(8, 25, "BURST_TIMING_ERRORS after 50 late bursts and a descriptor 1,845 cycles after the first");
+
+    // Put the descriptor 1,600 and then 1,601 cycles after the 21st of 42
+    // late starts, with the 22nd one cycle later
+    for (int late = 0; late < 2; late++) begin
+      reset_core(2);
+      origin = cycle + 10;
+      for (int k = 0; k < 20; k++) begin
+        send_subcarrier_at(8'(100 + k), origin + 10 * k);
+      end
+      send_subcarrier_at(8'd120, origin + 300);
+      send_subcarrier_at(8'd121, origin + 301);
+      for (int k = 0; k < 20; k++) begin
+        send_subcarrier_at(8'(122 + k), origin + 310 + 10 * k);
+      end
+      send_descriptor_at(8'd150, origin + 1900 + late);
+      wait_for_edge(origin + 3600 + late);
+      check_counter(8, 20 + late,
+                    $sformatf("BURST_TIMING_ERRORS with a descriptor %0d cycles after the 21st of 42 late starts", 1600 + late));
+    end
+
+    $display("tracker_tb: late bursts cut by a core reset");
+    reset_core(2);
+    origin = cycle + 10;
+    for (int k = 0; k < 10; k++) begin
+      send_subcarrier_at(8'(30 + k), origin + 100 * k);
+    end
+    wait_for_edge(origin + 1000);
+    rst_n <= 1'b0;
+    repeat (2) step();
+    epoch++;
+    window_start.delete();
+    window_cycle.delete();
+
+    // Start a late burst at the first edge that samples rst_n high
+    rst_n <= 1'b1;
+    rx_valid <= 1'b1;
+    rx_tag <= 8'd40;
+    step();
+    rx_valid <= 1'b0;
+    origin = cycle;
+    wait_for_edge(origin + 1700);
+    check_counter(8, 1, "BURST_TIMING_ERRORS after ten late starts cut by a core reset and one in the first cycle after it");
 
     $display("tracker_tb: %0d windows started, %0d cycles of ref_ready low", total_starts, ready_low_cycles);
     if (errors == 0) begin
