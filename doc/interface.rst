@@ -100,7 +100,7 @@ A subcarrier of the same tag sampled at edge n+4,097 or later is late. It
 starts a new burst, which passes through unchanged, because its window has
 been released, and is counted in ``BURSTS_PASSED``. This holds also for a
 late subcarrier at edge n+4,097 itself, since a burst that starts in the
-cycle of a release is never cancelled. A core reset in the cycle of the limit
+cycle of the release of its own window is never cancelled. A core reset in the cycle of the limit
 clears the burst as any core reset does, and a subcarrier of another tag in
 that cycle ends the burst by its tag.
 
@@ -170,8 +170,8 @@ Registers
 
 The control port is an AXI4-Lite slave on ``ctl_clk`` with 16-bit byte
 addresses. Only aligned 32-bit accesses exist; the two low address bits are
-ignored. The port serves one access at a time: when a read and a write are
-both presented to an idle port in the same cycle, the write is served first.
+ignored. The port serves one access at a time, from its presentation until
+its response is taken: when a read and a write are both presented to an idle port in the same cycle, the write is served first.
 An address outside the map answers SLVERR with read data 0, and a write to a
 read-only register answers OKAY and changes nothing. A write counts as
 presented only when ``axi_awvalid`` and ``axi_wvalid`` are both high, so a read
@@ -204,9 +204,13 @@ A write to ``EDGE`` whose 32-bit value is other than 0, 16, 32, 64 or 128
 answers SLVERR and leaves the register unchanged. The core uses ``step`` and
 ``freeze`` as captured at the first subcarrier of each burst, and ``EDGE`` as
 captured when a window's first transform starts, so a write in the middle of
-a burst or a window takes effect at the next one.
+a burst or a window takes effect at the next one. A ``CONTROL`` write whose
+handshake (``axi_awready`` and ``axi_wready`` sampled high) is at or before
+the edge of a burst's first subcarrier applies to that burst, and a later one
+applies from the next burst.
 
-Counters. Each counter is 16 bits wide and stops at 0xFFFF. The counters are
+Counters. The counters are the registers 0x0010 to 0x0034, ``TRANSFORM_CYCLES``
+included. Each is 16 bits wide and stops at 0xFFFF. The counters are
 cleared by a core reset. A read returns the count as it stood at some edge
 between the acceptance of the read address and the read response; an event in
 that interval may or may not be included. Counter reads answer SLVERR while
@@ -272,7 +276,9 @@ to the response, in which the last row's write-back drains and the access is
 made and answered (the longest that the testbench has seen, in the ``stall``
 run); 12 for an access abandoned by a control reset, which the core still
 serves first; and 7 of margin. The testbench fails any run in which an
-access waits longer than the bound for its width.
+access waits longer than the bound for its width. The bound allows for one
+abandoned access ahead. With a second one ahead, held in the port, the wait
+can be up to 12 cycles longer.
 
 Handshakes. Every ready and response output comes from a register, so an
 access takes at least two control cycles. The ready and response outputs fall
@@ -289,8 +295,8 @@ Resets
 ================================ ================================================ ==================================================
 Event                            Core domain                                      Control domain
 ================================ ================================================ ==================================================
-``rst_n`` low, ``ctl_rst_n``     pending and prepared windows, engine, sample      unchanged; coefficient and counter accesses answer
-high                             count, estimate queue and counters cleared;       SLVERR; other registers are served
+``rst_n`` low, ``ctl_rst_n``     pending and prepared windows, engine, sample      unchanged; coefficient accesses and counter reads
+high                             count, estimate queue and counters cleared;       answer SLVERR; other registers are served
                                  SRAM contents kept; subcarriers already
                                  accepted leave at latency 4; nothing accepted
 ``ctl_rst_n`` low, ``rst_n``     data path runs; a coefficient row access          registers to their reset values (frozen); all AXI
@@ -301,8 +307,14 @@ either reset ends                every port accepts in the first cycle after    
 
 The master must not expect a response to an access abandoned by a control
 reset. A coefficient write abandoned by a control reset while it waits for a
-burst still reaches the SRAM once the burst ends, with no response. Both resets
-must be applied together at power-up.
+burst still reaches the SRAM once the burst ends, with no response. An access
+presented while an abandoned one still waits is itself a waiting access: it
+is made after the abandoned one, it sees every core reset, and a later control
+reset abandons it in the same way. The port holds two abandoned accesses, the
+one raised to the core and one more, so a write that a control reset abandons
+while two abandoned accesses are still ahead of it is lost. A core reset finds
+the abandoned accesses not made and drops them. Both resets must be applied
+together at power-up.
 
 Ordering
 --------
