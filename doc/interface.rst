@@ -92,6 +92,9 @@ by a tag change:
 * a cancelled burst writes back the coefficient row that it has started, with
   only the lanes of the subcarriers received changed, so the coefficients keep
   every update of the subcarriers that arrived;
+* a descriptor accepted two or more cycles before the edge that ends the
+  burst is released with it if its tag is at or before the burst's, and one
+  accepted later enters the queue, as at every end of a burst;
 * the cleaned subcarriers already delivered keep their cancelled values, and
   nothing more of that window is cancelled;
 * the burst is counted in ``BURST_LENGTH_ERRORS``.
@@ -217,34 +220,34 @@ that interval may or may not be included. Counter reads answer SLVERR while
 the core is in reset.
 
 Coefficients. The coefficients live in the coefficient SRAMs, which a reset
-does not clear; they are undefined until written after power-up. A
-coefficient write is a read-modify-write of the 128-bit row that holds four
-coefficients. Coefficient accesses wait, with ``axi_awready`` and
-``axi_wready`` (writes) or ``axi_arready`` (reads) held low, from the first
-prefetch of a window's coefficients to the last write-back of its burst, so
-that neither the access nor the updates of the other three lanes are lost.
-They are served between bursts, and within 24,640 cycles of the descriptor of
-a window whose burst does not come, since the time-out drops it. A burst that
-stops short of 2,048 subcarriers without a tag change holds them until the
-limit ends it, 4,097 cycles after its first subcarrier, if no subcarrier of
-another tag and no core reset comes first. Access time below gives the
-longest wait. A
-coefficient access in the same cycle as the start of a prefetch is served
-first, and the prefetch then reads the new value. A coefficient access that a core reset
+does not clear; they are undefined until written after power-up. A coefficient
+write is a read-modify-write of the 128-bit row that holds four coefficients.
+Coefficient accesses wait, with ``axi_awready`` and ``axi_wready`` (writes) or
+``axi_arready`` (reads) held low, from the first prefetch of a window's
+coefficients to the last write-back of its burst, so that neither the access
+nor the updates of the other three lanes are lost. They are served between
+bursts, and within 24,640 cycles of the descriptor of a window whose burst
+does not come, since the time-out drops it. A burst that stops short of 2,048
+subcarriers without a tag change holds them until the limit ends it, 4,097
+cycles after its first subcarrier, if no subcarrier of another tag and no core
+reset comes first. Access time below gives the longest wait. A coefficient
+access in the same cycle as the start of a prefetch is served first, and the
+prefetch then reads the new value. A coefficient access that a core reset
 finds not yet made answers SLVERR and changes nothing, and one already made
 answers OKAY, even if its response comes after the reset has started. The core
 decides its SRAM cycles from the registered reset, so an access is made in its
-cycle also when ``rst_n`` is first low in that cycle. Counted in core cycles
-from the cycle in which an access is presented to an idle port, with the
-coefficients free, a write is made in cycle 4 and a read takes its data in
-cycle 3. A core reset whose first low cycle is cycle 4 or later for a write,
-or cycle 3 or later for a read, therefore finds the access made. An access that
-waits for a burst is made later by the same count from the cycle in which it
-is taken. A new access gets SLVERR only while ``rst_n`` is sampled low, so an
-access at the first control edge at which ``rst_n`` is sampled high again
-answers OKAY. A waiting access sees every core reset, even one of a single core
-cycle. A write that the core makes in the same control cycle as a core reset
-answers OKAY.
+cycle also when ``rst_n`` is first low in that cycle. Count core cycles from
+the cycle in which an access is presented to an idle port, where cycle 1
+begins at the first control edge at which the port samples the access. With
+the coefficients free, a one-cycle core reset first low at an edge from that
+control edge to 3 cycles after it refuses a write, and one 4 cycles after it
+or later finds the write made. For a read the bounds are 2 and 3 cycles after
+that edge. An access that waits for a burst is made later by the same count
+from the cycle in which it is taken. A new access gets SLVERR only while
+``rst_n`` is sampled low, so an access at the first control edge at which
+``rst_n`` is sampled high again answers OKAY. A waiting access sees every core
+reset, even one of a single core cycle. A write that the core makes in the
+same control cycle as a core reset answers OKAY.
 
 Access time. A coefficient access presented to an idle control port is
 answered within 19,201 core cycles at an engine width of 4 and within 23,553
@@ -252,8 +255,8 @@ at a width of 8, in every state of the data path. The time runs from the
 core edge at which ``axi_awvalid`` and ``axi_wvalid`` (write) or
 ``axi_arvalid`` (read) are first sampled high to the core edge at which
 ``axi_bvalid`` or ``axi_rvalid`` is first sampled high. With the
-coefficients free, the response comes 12 cycles after the access is
-presented. Register and counter accesses never wait for the data path.
+coefficients free, a write is answered after 10 core cycles and a read
+after 8. Register and counter accesses never wait for the data path.
 
 An access waits longer only while the coefficients are held, and at most one
 hold lies in its way, because a waiting access is served before the next
@@ -315,6 +318,17 @@ one raised to the core and one more, so a write that a control reset abandons
 while two abandoned accesses are still ahead of it is lost. A core reset finds
 the abandoned accesses not made and drops them. Both resets must be applied
 together at power-up.
+
+A cancelled burst cut by a core reset leaves each coefficient row either
+updated or unchanged. A core reset shortly after a cancelled burst ends also
+cuts it, up to 6 cycles after its 2,048th subcarrier and up to 8 cycles after
+an end by the limit or by a tag change. After the 2,048th subcarrier, a one-
+cycle reset up to 2 cycles after leaves the last two rows unchanged, and one 3
+to 6 cycles after leaves the last row unchanged. After an end by the limit or
+by a tag change, a reset up to 8 cycles after the end leaves the partial row
+unchanged, which the end would have written back. After a tag change, a reset
+up to 4 cycles after it also leaves the last full row unchanged, and one at
+the edge of the tag change the last two.
 
 Ordering
 --------

@@ -403,10 +403,13 @@ burst's tag is released:
   counted as dropped;
 * every pending window, whose descriptor is removed.
 
+A descriptor accepted two or more cycles before the edge that ends a burst is
+released with it if its tag is at or before the burst's, and one accepted later
+enters the queue. This holds for every end of a burst.
 Each released window other than the cancelled one is counted as dropped. A
 window tagged after the burst keeps the buffers, so a burst never frees a
-later window's spectra. A burst that starts in the same cycle as such a release
-is never cancelled. A cancelled burst that ends early, by a tag change or at
+later window's spectra. A burst that starts in the same cycle as the release of
+its own window is never cancelled. A cancelled burst that ends early, by a tag change or at
 the limit, writes back the coefficient row that it has started, with only the lanes of the
 subcarriers received changed; that row is read again and merged.
 
@@ -415,7 +418,9 @@ its descriptor was accepted (the longest period plus 1,600) is dropped and
 counted 24,641 cycles after the acceptance. A burst whose first subcarrier is
 accepted at 24,640 cycles is cancelled, and one at 24,641 passes through. A
 window prepared later than that is dropped as soon as it is prepared. Its queue is emptied, its buffers are freed, and
-coefficient access from the control port is served again.
+coefficient access from the control port is served again. Only a burst that
+starts after the window is prepared stops its time-out, so a passed burst of
+its tag that started while the window was computed does not.
 
 Reference and history. The tracker counts the reference samples accepted
 since the core reset, in a count wider than the ring. At acceptance of a
@@ -424,7 +429,10 @@ descriptor it unwraps the 12-bit offset against that count c: the lead
 -2,048 .. 2,047, and s = c - N - lead. The window is then:
 
 * stale, if s - G < 0 (it needs a sample from before the reset) or
-  s - G < c - 4,096 (the sample is overwritten): it is dropped and counted;
+  s - G < c - 4,096 (the sample is overwritten): it is dropped and counted.
+  A window whose x[s-G] is overwritten before it enters the queue is dropped
+  as stale, which happens at s - G = c - 4,096 when the samples that arrive
+  in the three cycles after acceptance complete the ring row over x[s-G];
 * waiting, while x[s+N-1] is not yet written to the history;
 * ready for the engine otherwise.
 
@@ -524,9 +532,11 @@ Clocks. ``core_clk`` on port ``clk`` has a period of 0.9765625 ns and
 ``ctl_clk`` on port ``ctl_clk`` 1.953125 ns. Both come from one source with
 rising edges aligned. Paths between them are timed as synchronous, one core
 period wide, and the trees are balanced to each other at the crossing
-registers. A signal that crosses is held for at least one control period, and
-the receiving side detects a change of a toggle, so no phase of the two clocks
-needs to be known.
+registers. Every crossing is such a direct path. The counters are read
+straight into ``axi_rdata``, the core takes the edge length, step, freeze and
+coefficient request straight from the control port's registers, and the port
+takes the coefficient acknowledge and read data straight from the core's, so
+the crossings are correct only with the edges aligned at those registers.
 
 Resets. ``rst_n`` (core) and ``ctl_rst_n`` (control) are active low and
 synchronous to their clocks. Each is registered at the port and distributed to
@@ -538,7 +548,10 @@ the registers that need a reset. Data path registers have no reset.
   subcarrier, descriptor or reference sample while ``rst_n`` is low, and
   ``ref_ready`` is low. Subcarriers accepted before the reset leave at latency
   L, cancelled as they were classified, so none is lost. A cancelled burst cut
-  by the reset leaves each coefficient row either updated or unchanged.
+  by the reset leaves each coefficient row either updated or unchanged. A core
+  reset up to 6 cycles after a cancelled burst's 2,048th subcarrier, or up to
+  8 cycles after an end by the limit or by a tag change, also cuts it. The
+  interface document (Resets) gives the rows that each end leaves unchanged.
   Coefficient and counter accesses from the control port answer SLVERR while
   the core is in reset, including one already accepted when the reset starts,
   unless the core has already made it. The core decides its SRAM cycles from
