@@ -103,7 +103,7 @@ def is_coefficient(address):
 
 class Variant:
     def __init__(self, name, width, scale, start, fill, drain, release, ring, guard,
-                 register, arrive, serve, answer):
+                 register, arrive, serve, answer, queue):
         self.name = name
         self.width = width
         self.scale = scale
@@ -117,6 +117,7 @@ class Variant:
         self.arrive = arrive
         self.serve = serve
         self.answer = answer
+        self.queue = queue
         if width == 4:
             total, edge_reads = 18 * 536, 13 * 536
         else:
@@ -126,12 +127,12 @@ class Variant:
 
 
 VARIANTS = (
-    Variant("W4 fast", 4, 0.98, 1, 8, 8, 2, 2, 0, 4, 4, 1, 4),
-    Variant("W4 nominal", 4, 1.00, 8, 40, 30, 10, 8, 4, 12, 10, 4, 12),
-    Variant("W4 slow", 4, 1.03, 30, 90, 60, 30, 24, 8, 24, 20, 10, 24),
-    Variant("W8 fast", 8, 0.98, 1, 8, 8, 2, 2, 0, 4, 4, 1, 4),
-    Variant("W8 nominal", 8, 1.00, 8, 40, 30, 10, 8, 4, 12, 10, 4, 12),
-    Variant("W8 slow", 8, 1.03, 30, 90, 60, 30, 24, 8, 24, 20, 10, 24),
+    Variant("W4 fast", 4, 0.98, 1, 8, 8, 2, 2, 0, 4, 4, 1, 4, 6),
+    Variant("W4 nominal", 4, 1.00, 8, 40, 30, 10, 8, 4, 12, 10, 4, 12, 8),
+    Variant("W4 slow", 4, 1.03, 30, 90, 60, 30, 24, 8, 24, 20, 10, 24, 16),
+    Variant("W8 fast", 8, 0.98, 1, 8, 8, 2, 2, 0, 4, 4, 1, 4, 6),
+    Variant("W8 nominal", 8, 1.00, 8, 40, 30, 10, 8, 4, 12, 10, 4, 12, 8),
+    Variant("W8 slow", 8, 1.03, 30, 90, 60, 30, 24, 8, 24, 20, 10, 24, 16),
 )
 
 
@@ -435,8 +436,9 @@ class Schedule:
         self.queue_checks = []
         self.op_result = {}
         self.coefficient_arrivals = []
-        self.waiting_op = None
-        self.abandoned = None
+        self.waiting = []
+        self.abandoned = set()
+        self.drained = -INFINITY
 
     # Event queue
 
@@ -544,11 +546,19 @@ class Schedule:
     def end_block(self, time):
         self.blocks.append((self.block_start, time))
         self.block_start = None
-        if self.waiting_op is not None:
-            operation, arrival = self.waiting_op
-            self.waiting_op = None
-            self.serve_coefficient(operation, max(time, arrival) + self.v.serve)
-        self.abandoned = None
+
+        # Serve the waiting accesses in order, the abandoned ones first
+        served = None
+        for index, arrival in self.waiting:
+            if served is None:
+                served = max(time, arrival) + self.v.serve
+            else:
+                served = max(served + self.v.queue, arrival + self.v.serve)
+            self.serve_coefficient(index, served)
+        if served is not None:
+            self.drained = served
+        self.waiting = []
+        self.abandoned = set()
 
     # Event handlers
 
@@ -569,19 +579,25 @@ class Schedule:
         self.segment += 1
         self.accept_time.append([])
         self.count = 0
-        if self.waiting_op is not None:
-            operation, _ = self.waiting_op
-            self.waiting_op = None
-            if operation == self.abandoned:
-                raise Refused(f"access {operation} is abandoned and then cut by a core reset")
-            self.finish_op(operation, low + self.v.answer, SLVERR, None)
+        for index, _ in self.waiting:
+            if index in self.abandoned:
+                raise Refused(f"access {index} is abandoned and then cut by a core reset")
+        for index, _ in self.waiting:
+            self.finish_op(index, low + self.v.answer, SLVERR, None)
+        self.waiting = []
+        self.abandoned = set()
 
     def on_control_reset(self, low):
-        if self.waiting_op is not None:
-            index, _ = self.waiting_op
+        # Abandon the waiting access that the master still presents
+        # The port holds two abandoned accesses and loses a third, which the schedule does not follow.
+        live = [index for index, _ in self.waiting if index not in self.abandoned]
+        if live:
+            index = live[-1]
             if self.owned_reset(self.case.ops[index]) != low:
                 raise Refused(f"access {index} waits across a control reset that it does not own")
-            self.abandoned = index
+            if len(self.abandoned) >= 2:
+                raise Refused(f"access {index} is abandoned behind two abandoned accesses")
+            self.abandoned.add(index)
             self.finish_op(index, low, OKAY, None)
 
         # A register that already holds its reset value does not change, so no capture can race it
@@ -790,12 +806,15 @@ class Schedule:
             self.finish_op(index, time + self.v.answer, SLVERR, None)
             return
         if self.block_start is not None and self.block_start <= time:
-            if self.waiting_op is not None:
-                raise Refused(f"access {index} waits beside access {self.waiting_op[0]}")
-            self.waiting_op = (index, time)
+            live = [other for other, _ in self.waiting if other not in self.abandoned]
+            if live:
+                raise Refused(f"access {index} waits beside access {live[0]}")
+            self.waiting.append((index, time))
             return
         if operation["reset_after"] is not None:
             raise Refused(f"access {index} waits for no burst, but its reset expects it to")
+        if time + self.v.serve < self.drained + self.v.queue:
+            raise Refused(f"access {index} arrives while the waiting accesses are served")
         self.serve_coefficient(index, time + self.v.serve)
 
     def serve_coefficient(self, index, time):
@@ -805,7 +824,7 @@ class Schedule:
             if low - 300 < time < low and low != owned:
                 raise Refused(f"coefficient access {index} is served next to a core reset")
         self.op_result[index]["served"] = time
-        if index == self.abandoned:
+        if index in self.abandoned:
             return
         self.finish_op(index, time + self.v.answer, OKAY, ("coefficient", time))
 
@@ -1802,6 +1821,46 @@ def build_resetaccess():
     return case
 
 
+def build_abandonqueue():
+    case = Case("abandonqueue", 1414)
+    case.write(CONTROL, control_word(4, False))
+    case.preload(echo_coefficients(case.rng))
+    tag = 200
+    time = 20
+    targets = iter(range(300, N, 211))
+
+    def value():
+        return int(case.rng.integers(0, 1 << 32))
+
+    # Abandon a read and a write behind it while a cancelled burst holds the coefficients, then present an
+    # access to the written coefficient behind both, which waits unlatched until the write leaves the pending
+    # slot and must be made after it
+    for last in ("read", "write"):
+        burst_end = access_epoch(case, time, tag, f"window {tag}")
+        start = burst_end - (N - 1)
+        at = start + 400
+        at += at % 2
+        first_k, second_k = next(targets), next(targets)
+        first = case.read(COEFFICIENT + 4 * first_k, at=at, exact=True,
+                          label=f"C[{first_k}] read abandoned during burst {tag}")
+        reset_end = case.reset_after(first, "control", 40, 8)
+        second = case.write(COEFFICIENT + 4 * second_k, value(), at=reset_end + 200, exact=True,
+                            label=f"C[{second_k}] write behind the abandoned read, abandoned in turn")
+        reset_end = case.reset_after(second, "control", 40, 8)
+        case.access(last == "write", COEFFICIENT + 4 * second_k, value(), at=reset_end + 100,
+                    label=f"C[{second_k}] {last} behind two abandoned accesses")
+        case.read(COEFFICIENT + 4 * second_k, at=burst_end + 1500, label=f"C[{second_k}] after the burst")
+
+        # Unfreeze the updates, which the control resets stopped
+        case.write(CONTROL, control_word(4, False), at=burst_end + 1700, label="updates again")
+        time = burst_end + 2000
+        tag += 1
+    burst_end = access_epoch(case, time, tag, f"window {tag}")
+    case.descriptor(burst_end + 3000, tag + 1, 0, "last window waits")
+    case.final_reads(burst_end + 1000, sample_indices())
+    return case
+
+
 def stall_windows(case, count, first_tag, start=200):
     # Windows at the cadence of the workload, the last one left waiting
     s = [start + 2145 * w for w in range(count + 1)]
@@ -1950,6 +2009,7 @@ BUILDERS = {
     "refstress": build_refstress,
     "axi": build_axi,
     "resetaccess": build_resetaccess,
+    "abandonqueue": build_abandonqueue,
     "stall": build_stall,
     "stalledge": build_stalledge,
     "stalltag": build_stalltag,

@@ -35,7 +35,7 @@ reason = "scan flip-flops are swapped in and stitched into chains after synthesi
 top = "echo_canceller_tb"
 files = ["tb/echo_canceller_tb.sv"]
 defines = ["ECHO_ENGINE_WIDTH=8"]
-plusargs = ["+test=w8", "+test=lost", "+test=stall"]
+plusargs = ["+test=w8", "+test=lost", "+test=stall", "+test=abandonqueue"]
 
 [[allow]]
 what = "constant_output"

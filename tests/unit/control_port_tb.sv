@@ -769,6 +769,81 @@ module control_port_tb;
       axi_read(coefficient_address(1700), 32'h7FFF_4000, OKAY);
     end
 
+    $display("control_port_tb: access presented behind two abandoned accesses");
+    for (int variant = 0; variant < 4; variant++) begin
+      logic        third_write;
+      int          phase;
+      int          start;
+      int          positions [3];
+      logic [31:0] third_data;
+      string       what;
+
+      // Vary the third access and the core edge at which the burst ends
+      third_write = variant[0];
+      phase = variant[1];
+      third_data = third_write ? 32'h5A5A_1900 : initial_coefficient(1900);
+      what = $sformatf("%s of 1900 behind an abandoned read of 1800 and write of 1600, burst end seen at a core edge %s",
+                       access_name(third_write), edge_name(phase));
+      coefficients[1600] = initial_coefficient(1600);
+      coefficients[1800] = initial_coefficient(1800);
+      coefficients[1900] = initial_coefficient(1900);
+      start = served_log.size();
+
+      // Abandon a read, then a write behind it
+      canceller_busy = 1'b1;
+      present_coefficient(1'b0, 1800, 32'd0);
+      hold_waiting(150, $sformatf("%s: first access", what));
+      abandon_access();
+      hold_waiting(10, $sformatf("%s: after the first control reset", what));
+      present_coefficient(1'b1, 1600, 32'h2AAA_6000);
+      hold_waiting(20, $sformatf("%s: second access", what));
+      abandon_access();
+      hold_waiting(10, $sformatf("%s: after the second control reset", what));
+
+      // Present the third access and end the burst while it waits
+      // The slot holds the abandoned write, so the third access is not latched until that write starts.
+      fork
+        if (third_write) begin
+          axi_write(coefficient_address(1900), third_data, OKAY, 400);
+        end else begin
+          axi_read(coefficient_address(1900), third_data, OKAY, 400);
+        end
+        begin
+          hold_waiting(100, $sformatf("%s: third access", what));
+          repeat (phase) @(posedge clk);
+          #0.1;
+          canceller_busy = 1'b0;
+        end
+      join
+
+      // Check the order and that the third access was accepted only once made
+      positions[0] = served_position(start, 1'b0, 1800);
+      positions[1] = served_position(start, 1'b1, 1600);
+      positions[2] = served_position(start, third_write, 1900);
+      check(positions[0] >= 0 && positions[1] > positions[0] && positions[2] > positions[1],
+            $sformatf("%s: served at %0d, %0d and %0d of %0d accesses", what, positions[0], positions[1],
+                      positions[2], served_log.size() - start));
+      check(served_log.size() - start == 3, $sformatf("%s: %0d accesses served, expected 3", what,
+                                                      served_log.size() - start));
+      if (positions[2] >= 0) begin
+        if (third_write) begin
+          check(last_write_time > served_time[positions[2]],
+                $sformatf("%s: write accepted at %0d ns, made at %0d ns", what, last_write_time,
+                          served_time[positions[2]]));
+        end else begin
+          check(last_read_time > served_time[positions[2]],
+                $sformatf("%s: read accepted at %0d ns, made at %0d ns", what, last_read_time,
+                          served_time[positions[2]]));
+        end
+      end
+      check(coefficients[1600] == 32'h2AAA_6000, $sformatf("%s: coefficients[1600] holds %h, expected 2aaa6000", what,
+                                                           coefficients[1600]));
+      check(coefficients[1900] == third_data, $sformatf("%s: coefficients[1900] holds %h, expected %h", what,
+                                                        coefficients[1900], third_data));
+      axi_read(coefficient_address(1900), third_data, OKAY);
+      repeat (4) step_control();
+    end
+
     // Listed miss: the port holds two abandoned accesses, so the third write is lost
     $display("control_port_tb: write abandoned behind two abandoned accesses (listed miss)");
     listing = 1'b1;
