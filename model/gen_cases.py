@@ -1815,23 +1815,17 @@ def build_resetaccess():
         case.read(COEFFICIENT + 4 * k, at=reset_end + 100, label=f"C[{k}] after the control reset")
         low = reset_end + 500
     tag += 1
-    burst_end = access_epoch(case, low + 500, tag, f"window {tag}")
+
+    # Unfreeze the updates, which the control resets stopped, and queue accesses behind two abandoned ones
+    case.write(CONTROL, control_word(4, False), at=low, label="updates again")
+    time, tag = abandon_behind(case, low + 500, tag, next_target)
+    burst_end = access_epoch(case, time, tag, f"window {tag}")
     case.descriptor(burst_end + 3000, tag + 1, 0, "last window waits")
     case.final_reads(burst_end + 6000, sample_indices())
     return case
 
 
-def build_abandonqueue():
-    case = Case("abandonqueue", 1414)
-    case.write(CONTROL, control_word(4, False))
-    case.preload(echo_coefficients(case.rng))
-    tag = 200
-    time = 20
-    targets = iter(range(300, N, 211))
-
-    def value():
-        return int(case.rng.integers(0, 1 << 32))
-
+def abandon_behind(case, time, tag, next_target):
     # Abandon a read and a write behind it while a cancelled burst holds the coefficients, then present an
     # access to the written coefficient behind both, which waits unlatched until the write leaves the pending
     # slot and must be made after it
@@ -1840,21 +1834,30 @@ def build_abandonqueue():
         start = burst_end - (N - 1)
         at = start + 400
         at += at % 2
-        first_k, second_k = next(targets), next(targets)
+        first_k, second_k = next_target(), next_target()
         first = case.read(COEFFICIENT + 4 * first_k, at=at, exact=True,
                           label=f"C[{first_k}] read abandoned during burst {tag}")
         reset_end = case.reset_after(first, "control", 40, 8)
-        second = case.write(COEFFICIENT + 4 * second_k, value(), at=reset_end + 200, exact=True,
-                            label=f"C[{second_k}] write behind the abandoned read, abandoned in turn")
+        second = case.write(COEFFICIENT + 4 * second_k, int(case.rng.integers(0, 1 << 32)), at=reset_end + 200,
+                            exact=True, label=f"C[{second_k}] write behind the abandoned read, abandoned in turn")
         reset_end = case.reset_after(second, "control", 40, 8)
-        case.access(last == "write", COEFFICIENT + 4 * second_k, value(), at=reset_end + 100,
-                    label=f"C[{second_k}] {last} behind two abandoned accesses")
+        case.access(last == "write", COEFFICIENT + 4 * second_k, int(case.rng.integers(0, 1 << 32)),
+                    at=reset_end + 100, label=f"C[{second_k}] {last} behind two abandoned accesses")
         case.read(COEFFICIENT + 4 * second_k, at=burst_end + 1500, label=f"C[{second_k}] after the burst")
 
         # Unfreeze the updates, which the control resets stopped
         case.write(CONTROL, control_word(4, False), at=burst_end + 1700, label="updates again")
         time = burst_end + 2000
         tag += 1
+    return time, tag
+
+
+def build_abandonqueue():
+    case = Case("abandonqueue", 1414)
+    case.write(CONTROL, control_word(4, False))
+    case.preload(echo_coefficients(case.rng))
+    targets = iter(range(300, N, 211))
+    time, tag = abandon_behind(case, 20, 200, lambda: next(targets))
     burst_end = access_epoch(case, time, tag, f"window {tag}")
     case.descriptor(burst_end + 3000, tag + 1, 0, "last window waits")
     case.final_reads(burst_end + 1000, sample_indices())

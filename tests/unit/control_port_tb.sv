@@ -386,6 +386,43 @@ module control_port_tb;
     end
   endtask
 
+  // Count control edges
+  int control_edges = 0;
+
+  always @(posedge ctl_clk) begin
+    control_edges++;
+  end
+
+  // Leave an abandoned read of 1800 raised to the canceller and an abandoned write of 1600 in the pending slot
+  task automatic abandon_read_and_write(input string what);
+    coefficients[1600] = initial_coefficient(1600);
+    coefficients[1800] = initial_coefficient(1800);
+    canceller_busy = 1'b1;
+    present_coefficient(1'b0, 1800, 32'd0);
+    hold_waiting(40, $sformatf("%s: abandoned read", what));
+    abandon_access();
+    hold_waiting(10, $sformatf("%s: after the first control reset", what));
+    present_coefficient(1'b1, 1600, 32'h2AAA_6000);
+    hold_waiting(20, $sformatf("%s: abandoned write", what));
+    abandon_access();
+    hold_waiting(10, $sformatf("%s: after the second control reset", what));
+  endtask
+
+  // End the burst at the given core edge and return the control edge at which the write of 1600 is raised
+  task automatic end_burst_to_launch(input int phase, output int burst_edge, output int launch_edge);
+    repeat (phase) @(posedge clk);
+    #0.1;
+    canceller_busy = 1'b0;
+    burst_edge = control_edges;
+    launch_edge = -1;
+    for (int waited = 0; waited < 100 && launch_edge < 0; waited++) begin
+      step_control();
+      if (coef_req && coef_write && coef_index == 11'd1600) begin
+        launch_edge = control_edges;
+      end
+    end
+  endtask
+
   // Abandon the presented access by one control cycle of control reset
   // The master drops its valids while the AXI side is in reset.
   task automatic abandon_access();
@@ -842,6 +879,102 @@ module control_port_tb;
                                                         coefficients[1900], third_data));
       axi_read(coefficient_address(1900), third_data, OKAY);
       repeat (4) step_control();
+    end
+
+    $display("control_port_tb: access presented around the launch of an abandoned write from the pending slot");
+    for (int phase = 0; phase < 2; phase++) begin
+      int burst_edge;
+      int launch_edge;
+      int launch_delay;
+      int hits;
+      string where;
+
+      // Find the launch of the slot after the burst end, with no access behind it
+      where = $sformatf("burst end seen at a core edge %s", edge_name(phase));
+      abandon_read_and_write($sformatf("launch, %s", where));
+      end_burst_to_launch(phase, burst_edge, launch_edge);
+      check(launch_edge >= 0, $sformatf("launch, %s: abandoned write of 1600 never raised", where));
+      launch_delay = launch_edge - burst_edge;
+      $display("control_port_tb: %s: slot launches at control edge %0d after the burst end", where, launch_delay);
+      hold_waiting(20, $sformatf("launch, %s: after the launch", where));
+      hits = 0;
+
+      for (int variant = 0; variant < 18; variant++) begin
+        logic        last_write;
+        int          offset;
+        int          start;
+        int          presented_edge;
+        int          positions [3];
+        logic [31:0] last_data;
+        string       what;
+
+        // Present the access from 4 control cycles before the launch to 4 after
+        last_write = variant[0];
+        offset = variant / 2 - 4;
+        last_data = 32'h1900_0000 + 32'(variant + 32 * phase);
+        what = $sformatf("%s of 1900 presented %0d control cycles from the slot's launch, %s", access_name(last_write),
+                         offset, where);
+        coefficients[1900] = last_write ? initial_coefficient(1900) : last_data;
+        start = served_log.size();
+        abandon_read_and_write(what);
+        launch_edge = -1;
+        presented_edge = -1;
+        fork
+          begin
+            repeat (4) step_control();
+            end_burst_to_launch(phase, burst_edge, launch_edge);
+          end
+          begin
+            repeat (3 + launch_delay + offset) step_control();
+            presented_edge = control_edges + 1;
+            if (last_write) begin
+              axi_write(coefficient_address(1900), last_data, OKAY, 100);
+            end else begin
+              axi_read(coefficient_address(1900), last_data, OKAY, 100);
+            end
+          end
+        join
+
+        // Check that the sweep met the launch where it meant to
+        check(launch_edge >= 0 && presented_edge - launch_edge == offset,
+              $sformatf("%s: presented at control edge %0d, slot launched at %0d", what, presented_edge, launch_edge));
+        if (launch_edge >= 0 && presented_edge == launch_edge) begin
+          hits++;
+        end
+
+        // Check the order and that the access was accepted only once made
+        positions[0] = served_position(start, 1'b0, 1800);
+        positions[1] = served_position(start, 1'b1, 1600);
+        positions[2] = served_position(start, last_write, 1900);
+        check(positions[0] >= 0 && positions[1] > positions[0] && positions[2] > positions[1],
+              $sformatf("%s: served at %0d, %0d and %0d of %0d accesses", what, positions[0], positions[1],
+                        positions[2], served_log.size() - start));
+        check(served_log.size() - start == 3, $sformatf("%s: %0d accesses served, expected 3", what,
+                                                        served_log.size() - start));
+        if (positions[2] >= 0) begin
+          if (last_write) begin
+            check(last_write_time > served_time[positions[2]],
+                  $sformatf("%s: write accepted at %0d ns, made at %0d ns", what, last_write_time,
+                            served_time[positions[2]]));
+          end else begin
+            check(last_read_time > served_time[positions[2]],
+                  $sformatf("%s: read accepted at %0d ns, made at %0d ns", what, last_read_time,
+                            served_time[positions[2]]));
+          end
+        end
+        check(coefficients[1600] == 32'h2AAA_6000, $sformatf("%s: coefficients[1600] holds %h, expected 2aaa6000", what,
+                                                             coefficients[1600]));
+        check(coefficients[1900] == last_data, $sformatf("%s: coefficients[1900] holds %h, expected %h", what,
+                                                         coefficients[1900], last_data));
+
+        // Clear an access that the port never made
+        if (positions[2] < 0) begin
+          abandon_access();
+        end
+        repeat (4) step_control();
+      end
+      check(hits == 2, $sformatf("%s: %0d accesses presented in the cycle of the slot's launch, expected 2", where,
+                                 hits));
     end
 
     // Listed miss: the port holds two abandoned accesses, so the third write is lost
