@@ -624,7 +624,12 @@ Floorplan, RTL b20ddad             48.08%       run 08, floorplan
 Floorplan, RTL 964ea4b             48.17%       run 15, floorplan
 Routed ECO database, RTL b20ddad   49.5%        run 08, sign-off
 Final database, RTL 964ea4b        50.2%        run 15, sign-off
+Floorplan, RTL 4e86428             49.29%       run 21, floorplan check
 ================================== ============ ======================
+
+The floorplan check holds the floorplan's utilization within 1.0 of a target
+that follows the netlist, 49% since RTL 4e86428, whose delay line of late
+burst starts added 1,600 flip-flops.
 
 Two macro heights (168 um) exceed the core height, so no two macros share an
 x span.

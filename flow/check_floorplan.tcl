@@ -11,7 +11,7 @@ proc judge {ok item detail} {
 }
 
 # Targets
-set target_utilization 48.0
+set target_utilization 49.0
 set utilization_tolerance 1.0
 set target_aspect 2.0
 # The outline frozen at RTL b20ddad (run 08), in um

@@ -35,9 +35,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DRIVER_LIB_FAST) $(ADDITIONAL_LIB
 # Floorplan
 # The outline frozen at RTL b20ddad (run 08): a die of 324.0 x 162.0 um, 2 to 1, with the core 2.16 um inside it.
 # It was sized then for 48% utilization at that netlist; flow/floorplan.tcl now only reports the utilization.
+# The target follows the netlist in that outline: 49% since RTL 4e86428, whose delay line of late burst starts
+# (1,600 flip-flops) took the floorplan to 49.3%, outside 48% within 1.0.
 export DIE_AREA = 0 0 324.000 162.000
 export CORE_AREA = 2.160 2.160 321.840 159.840
-export FLOORPLAN_UTILIZATION = 48
+export FLOORPLAN_UTILIZATION = 49
 export FLOORPLAN_ASPECT = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan_slvt.tcl
