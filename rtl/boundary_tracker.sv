@@ -54,7 +54,7 @@ module boundary_tracker (
   localparam logic [12:0] BURST_LENGTH_LIMIT = 13'd4096;
   localparam logic [10:0] BURST_SKEW_LIMIT = 11'd1600;
   localparam logic [10:0] LAST_INDEX = 11'd2047;
-  localparam int HISTORY_WORDS = 50;
+  localparam int HISTORY_LENGTH = 1601;
 
   localparam int BURSTS_CANCELLED = 0;
   localparam int BURSTS_PASSED = 1;
@@ -182,11 +182,8 @@ module boundary_tracker (
 
   logic [10:0]       since_descriptor;
   logic              burst_late;
-  logic [5:0]        history_word;
-  logic [4:0]        history_bit;
-  logic              history_full;
-  logic [HISTORY_WORDS-1:0][31:0] late_history;
-  logic              history_late;
+  logic [HISTORY_LENGTH-1:0] late_history;
+  logic [10:0]       history_fill;
   logic              history_valid;
   logic              late_expired;
 
@@ -520,51 +517,30 @@ module boundary_tracker (
 
   // Judge every burst start against the descriptors
   // A late start is counted 1,601 cycles later if no descriptor came in
-  // between. The starts of the last 1,600 cycles are kept in fifty 32-bit
-  // shift registers, of which only the one that the pointer selects is
-  // clocked, and the top bit of that word is the start of 1,600 cycles ago.
+  // between. A shift register keeps the starts of the last 1,601 cycles, and
+  // its top bit counts once that many cycles have passed since the reset.
   assign burst_late = stream_begins & ~descriptor_valid & (since_descriptor > BURST_SKEW_LIMIT);
-  assign late_expired = history_valid & history_late & (since_descriptor > BURST_SKEW_LIMIT);
+  assign history_valid = history_fill == 11'(HISTORY_LENGTH);
+  assign late_expired = history_valid & late_history[HISTORY_LENGTH-1] & (since_descriptor > BURST_SKEW_LIMIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       since_descriptor <= 11'h7FF;
-      history_word <= 6'd0;
-      history_bit <= 5'd0;
-      history_full <= 1'b0;
-      history_valid <= 1'b0;
+      history_fill <= 11'd0;
     end else begin
       if (descriptor_valid) begin
         since_descriptor <= 11'd1;
       end else if (since_descriptor != 11'h7FF) begin
         since_descriptor <= since_descriptor + 11'd1;
       end
-      history_bit <= history_bit + 5'd1;
-      if (history_bit == 5'd31) begin
-        history_word <= (history_word == 6'(HISTORY_WORDS - 1)) ? 6'd0 : history_word + 6'd1;
-        history_full <= history_full | (history_word == 6'(HISTORY_WORDS - 1));
+      if (!history_valid) begin
+        history_fill <= history_fill + 11'd1;
       end
-      history_valid <= history_full;
     end
   end
 
   always_ff @(posedge clk) begin
-    history_late <= late_history[history_word][31];
-  end
-
-  for (genvar w = 0; w < HISTORY_WORDS; w++) begin : g_history
-    logic history_clk;
-
-    clock_gate u_history_gate (
-      .clk(clk),
-      .enable(history_word == 6'(w)),
-      .scan_en(scan_en),
-      .gated_clk(history_clk)
-    );
-
-    always_ff @(posedge history_clk) begin
-      late_history[w] <= {late_history[w][30:0], burst_late};
-    end
+    late_history <= {late_history[HISTORY_LENGTH-2:0], burst_late};
   end
 
   // Count events
