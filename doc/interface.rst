@@ -7,10 +7,13 @@ behind the cleaned subcarriers is in the specification
 (``doc/specification.rst``). All transfers happen at a rising edge of the
 named clock; "sampled" means the value at that edge.
 
-The document describes release 1.1. Release 1.1 differs from release 1.0 in
-one rule, the end of a burst by the limit, which bounds the time of every
-coefficient access. Changes from release 1.0 at the end lists what that rule
-changes at the ports.
+The document describes the RTL on main, whose layout is not yet released.
+Releases 1.1 and 1.2 lose a write behind an abandoned access, end a run of one
+tag after 2,048 subcarriers and judge at most two late bursts at once, against
+Resets and Conditions on the neighbours below. Release 1.1 differs from
+release 1.0 in one rule, the end of a burst by the limit, which bounds the
+time of every coefficient access. Changes from release 1.0 at the end lists
+what that rule changes at the ports.
 
 Ports
 -----

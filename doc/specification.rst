@@ -624,7 +624,7 @@ Floorplan, RTL b20ddad             48.08%       run 08, floorplan
 Floorplan, RTL 964ea4b             48.17%       run 15, floorplan
 Routed ECO database, RTL b20ddad   49.5%        run 08, sign-off
 Final database, RTL 964ea4b        50.2%        run 15, sign-off
-Floorplan, RTL 4e86428             49.29%       run 21, floorplan check
+Floorplan, RTL 4e86428             49.29%       CI at 2a2c2b2, floorplan
 ================================== ============ ======================
 
 The floorplan check holds the floorplan's utilization within 1.0 of a target

@@ -45,6 +45,8 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 20  1.2 release, global route   9413ad5      global route   +15.2    0         +17.4  0         -         -
 20  1.2 release, routed          9413ad5      GDS            +2.9     0         +5.3   0         0         -
 20  1.2 release, final           9413ad5      GDS            +6.5     0         +8.5   0         0 deck    11,010 cells only
+21  mended RTL, tree             4e86428      clock tree     -100.7   -1,470    +4.4   -         -         -
+21  mended RTL, global route     4e86428      global route   -118.8   -18,374   -      -         -         stopped
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
@@ -55,7 +57,7 @@ Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``12-route-correlation.rst``, ``13-closure-signoff.rst``,
 ``14-empty-build-signoff.rst``, ``15-release.rst``, ``16-access-bound-eco.rst``,
 ``17-release-1.1.rst``, ``18-power-analysis.rst``, ``19-gated-sram-clocks.rst``,
-``20-release-1.2.rst``. Records 11 and 12
+``20-release-1.2.rst``, ``21-rtl-mends.rst``. Records 11 and 12
 describe changes whose results are run 13's. The commit of a row is its RTL's;
 run 07 ran the flow of commit 199be6e, run 08 that of commit 9a79c2a, and run
 13 the flows of commits b115ef8 to 465d4ac, as its record gives; run 14 ran the
@@ -78,3 +80,6 @@ Run 20, the release run of release 1.2, ran the flow of commit d59409b
 (RTL 9413ad5) from an empty build; its global route and routed rows give
 the flow's own hold, the worst over both corners, and its final row is
 sign-off's figures (``SIGNOFF FAIL`` on ``clocks`` alone).
+Run 21 ran the flow of commit 4e86428 from an empty build and was stopped in
+the global route stage, whose setup repair made no progress; its rows are the
+flow's own figures.
