@@ -25,6 +25,14 @@ new implementation from RTL, with every pin placed where
 `views/echo_canceller.lef` has it, and takes 46.0 mW at TT on the
 sign-off workload against release 1.1's 71.4 mW.
 
+The RTL on main after release 1.2's candidate mends three rules of the
+interface document: a coefficient access presented while an access abandoned
+by a control reset is still outstanding is a waiting access in every respect
+(Resets and Registers), a run of subcarriers of one tag ends only at another
+tag or a core reset, and every late burst start is counted in
+`BURST_TIMING_ERRORS` (Conditions on the neighbours). This RTL has no signed-off
+layout yet (Status).
+
 <img src="runs/20-routed.png" width="600" alt="Routed layout">
 
 The final database of release 1.2's release run, run 20
@@ -65,6 +73,27 @@ locked files beside it, on 12 threads. Release 1.1's are run 17's
 
 ## Status
 
+The RTL on main (commits 4e86428 and 1b05b25, after release 1.2's candidate
+d59409b) has no layout that has passed sign-off. Run 21
+([runs/21](runs/21-rtl-mends.rst)) ran the flow of 4e86428 from an empty
+build and was stopped at global route, where setup repair stood at -118.8 ps:
+the fifty clock gates of that RTL's delay line of late burst starts left the
+canceller's gated clock tree about 100 ps before the register tree. Commit
+1b05b25 makes the delay line an ungated shift register. Run 22
+([runs/22](runs/22-ungated-delay-line.rst)) ran its flow to global route:
+the clock tree ended at -47.6 ps and 94,462 cells, useful skew of 117
+buffers took setup to +11.1 ps at global route, and the hold repair that
+followed, on 6,353 endpoints, was stopped after about 50 minutes. The coefficient
+updater's product paths, captured about 45 ps early on the canceller's gated
+tree, are where the next change must act, before routing.
+
+Function at the RTL on main, from `make function` at 1b05b25: lock, design,
+bench (the twelve runs of the locked bench bit-exact, latency 4 cycles,
+15,173 transform cycles), coverage (99.6% of lines and 97.8% of branches by
+the design's own bench) and mutants (93.3% of 30 and 90.0% of 20 in
+control; survivors 7, 12, 96 and 99) pass. The unit benches pass, the
+control port's with its listed miss (Open).
+
 Release 1.2 is not signed off. Its release run, run 20
 ([runs/20](runs/20-release-1.2.rst)), a fresh clone of commit d59409b with
 an empty build folder and the specification's locked files beside it, ended
@@ -79,8 +108,7 @@ slow corner at global route and in the ECO; on run 20's databases it finds
 this pin and its two neighbours at global route and after routing, and one
 split buffer brings all three under the limit, routed globally at global
 route and on the placement estimate after routing. It has not
-run in a full flow, and the release run is to be made again at a commit
-that carries it.
+run in a full flow; the next release run, of the RTL on main, carries it.
 
 What release 1.2 changed, from release 1.1:
 
@@ -108,9 +136,31 @@ What release 1.2 changed, from release 1.1:
 
 Open:
 
-* The release run of release 1.2 at a commit that carries the clock slew
-  repair of da34e45, which has run only on run 20's databases (the
-  global route and final databases, split placed and estimated, not routed).
+* A layout of the RTL on main: the flow from RTL to GDS, the ECO, the views
+  and `make signoff FLOW_SIGNOFF_ARGS=--release` in a fresh clone, then the
+  README's targets table, status and releases from that run. It also runs
+  the clock slew repair of da34e45 in a full flow for the first time, which
+  has run only on run 20's global route and final databases.
+* The power of the ungated delay line of 1,601 flip-flops, estimated at 1 to
+  2 mW and not yet measured, against the 50.0 mW goal.
+* The port holds two abandoned accesses, the one raised to the core and one
+  more, so a write that a control reset abandons while two abandoned accesses
+  are ahead of it is lost (the interface document, Resets). The control
+  port's unit bench keeps that case as a listed miss: its three checks print
+  `LISTED MISS` and are counted apart from the bench's errors.
+* With a second abandoned access ahead, an access can wait up to 12 cycles
+  longer than the access-time bound, which allows for one; not measured.
+* Mutant 12 (an access presented in the cycle in which the pending slot
+  launches is never latched) survives the design's own bench, because the
+  model cannot place an access in that cycle; the control port's unit bench
+  catches it.
+* A run of one tag that resumes long after any descriptor is never judged
+  for timing, as the interface document gives it, although the canceller
+  treats it as a new burst.
+* The integration notes give no figure yet for the skew between the `clk`
+  and `ctl_clk` pins that the top may leave; it is to be taken from the
+  slack of the paths between the two clocks at each corner in the sign-off
+  timing of the next signed-off run.
 * `make signoff` from an empty build took 4 h 28 min in run 20 against the
   project's 4 hours, on a machine where synthesis of the same netlist took
   311 s against run 19's 178 s. One configuration, and the ECO kept the
