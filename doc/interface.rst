@@ -283,8 +283,8 @@ made and answered (the longest that the testbench has seen, in the ``stall``
 run); 12 for an access abandoned by a control reset, which the core still
 serves first; and 7 of margin. The testbench fails any run in which an
 access waits longer than the bound for its width. The bound allows for one
-abandoned access ahead. With a second one ahead, held in the port, the wait
-can be up to 12 cycles longer.
+abandoned access ahead, the most that a waiting access can have, since the
+port refuses at once an access that would wait behind two (Resets).
 
 Handshakes. Every ready and response output comes from a register, so an
 access takes at least two control cycles. The ready and response outputs fall
@@ -317,21 +317,19 @@ burst still reaches the SRAM once the burst ends, with no response. An access
 presented while an abandoned one still waits is itself a waiting access: it
 is made after the abandoned one, it sees every core reset, and a later control
 reset abandons it in the same way. The port holds two abandoned accesses, the
-one raised to the core and one more, so a write that a control reset abandons
-while two abandoned accesses are still ahead of it is lost. A core reset finds
-the abandoned accesses not made and drops them. Both resets must be applied
+one raised to the core and one more. A coefficient access presented while it
+holds two, until the core has answered the first, is not let wait: it answers
+SLVERR at once and changes nothing, as one that a core reset refuses. A core
+reset finds the abandoned accesses not made and drops them. Both resets must be applied
 together at power-up.
 
 A cancelled burst cut by a core reset leaves each coefficient row either
 updated or unchanged. A core reset shortly after a cancelled burst ends also
 cuts it, up to 6 cycles after its 2,048th subcarrier and up to 8 cycles after
-an end by the limit or by a tag change. After the 2,048th subcarrier, a one-
-cycle reset up to 2 cycles after leaves the last two rows unchanged, and one 3
-to 6 cycles after leaves the last row unchanged. After an end by the limit or
-by a tag change, a reset up to 8 cycles after the end leaves the partial row
-unchanged, which the end would have written back. After a tag change, a reset
-up to 4 cycles after it also leaves the last full row unchanged, and one at
-the edge of the tag change the last two.
+an end by the limit or by a tag change. After such an end, a full row whose
+fourth subcarrier came at edge L is left unchanged by a reset first low at an
+edge up to L + 6 and updated by a later one, and the partial row that an end
+by the limit or by a tag change writes back is left unchanged.
 
 Ordering
 --------

@@ -431,8 +431,9 @@ descriptor it unwraps the 12-bit offset against that count c: the lead
 * stale, if s - G < 0 (it needs a sample from before the reset) or
   s - G < c - 4,096 (the sample is overwritten): it is dropped and counted.
   A window whose x[s-G] is overwritten before it enters the queue is dropped
-  as stale, which happens at s - G = c - 4,096 when the samples that arrive
-  in the three cycles after acceptance complete the ring row over x[s-G];
+  as stale. At s - G = c - 4,096 the window may be dropped as stale, since the
+  sample that follows the descriptor can complete the ring row over x[s-G]
+  before the window is protected;
 * waiting, while x[s+N-1] is not yet written to the history;
 * ready for the engine otherwise.
 

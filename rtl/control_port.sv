@@ -109,8 +109,7 @@ module control_port (
   logic        coefficient_finish;
   logic        queued;
   logic        queued_next;
-  logic        queue_owned;
-  logic        queue_owned_next;
+  logic        queue_full;
   logic        wait_finish;
   logic        wait_ack;
   logic        pend_valid;
@@ -119,8 +118,6 @@ module control_port (
   logic        pend_write;
   logic [10:0] pend_index;
   logic [31:0] pend_wdata;
-  logic        load_write;
-  logic        pend_free;
   logic        queue_enter;
   logic        control_write;
   logic        edge_write;
@@ -158,14 +155,16 @@ module control_port (
   // Queue an access behind an abandoned one
   // A request abandoned by a control reset stays raised until the canceller
   // answers it, so a coefficient access presented meanwhile waits in the
-  // pending slot, and one presented while the slot holds another abandoned
-  // access waits unlatched until the slot moves on. The slot keeps its
-  // access through a control reset, which then reaches the SRAM after the
-  // first, and loses it to a core reset, which finds it not made.
+  // pending slot. The slot keeps its access through a control reset, which
+  // then reaches the SRAM after the first, and loses it to a core reset,
+  // which finds it not made. An access presented while the slot holds
+  // another abandoned access, behind a raised one, could not be kept, so it
+  // is refused at once. A core reset clears the slot, so one presented in
+  // its cycles takes the slot.
   assign pend_launch = pend_valid & handshake_idle & ~core_reset_any;
   assign wait_finish = queued ? core_reset_any : coefficient_finish;
   assign wait_ack = ~queued & coef_ack;
-  assign pend_free = ~pend_valid | pend_launch;
+  assign queue_full = pend_valid & ~handshake_idle & ~core_reset_any;
   assign counter_index = axi_araddr[5:2] - 4'd4;
 
   // Choose the next access step
@@ -175,8 +174,7 @@ module control_port (
     coefficient_error_next = coefficient_error;
     launch_write = 1'b0;
     launch_read = 1'b0;
-    queued_next = queued & ~(queue_owned & pend_launch);
-    queue_owned_next = queue_owned | pend_launch;
+    queued_next = queued & ~pend_launch;
     queue_enter = 1'b0;
     case (state)
       PORT_IDLE: begin
@@ -186,28 +184,26 @@ module control_port (
         end else if (write_request) begin
           if (write_target != TARGET_COEFFICIENT) begin
             state_next = PORT_WRITE_ACCEPT;
-          end else if (core_reset) begin
+          end else if (core_reset | queue_full) begin
             state_next = PORT_WRITE_ACCEPT;
             coefficient_error_next = 1'b1;
           end else begin
             state_next = PORT_WRITE_WAIT;
             launch_write = handshake_idle & ~pend_valid;
             queued_next = ~launch_write;
-            queue_owned_next = pend_free;
-            queue_enter = ~launch_write & pend_free;
+            queue_enter = ~launch_write;
           end
         end else if (axi_arvalid) begin
           if (read_target != TARGET_COEFFICIENT) begin
             state_next = PORT_READ_ACCEPT;
-          end else if (core_reset) begin
+          end else if (core_reset | queue_full) begin
             state_next = PORT_READ_ACCEPT;
             coefficient_error_next = 1'b1;
           end else begin
             state_next = PORT_READ_WAIT;
             launch_read = handshake_idle & ~pend_valid;
             queued_next = ~launch_read;
-            queue_owned_next = pend_free;
-            queue_enter = ~launch_read & pend_free;
+            queue_enter = ~launch_read;
           end
         end
       end
@@ -249,11 +245,8 @@ module control_port (
 
   assign launch = launch_write | launch_read | pend_launch;
 
-  // Fill the pending slot on entry or when it moves on
-  assign pend_load = queue_enter
-                   | (((state == PORT_WRITE_WAIT) | (state == PORT_READ_WAIT)) & queued & ~queue_owned & pend_launch
-                      & ctl_rst_n);
-  assign load_write = (state == PORT_IDLE) ? write_request : (state == PORT_WRITE_WAIT);
+  // Fill the pending slot on entry
+  assign pend_load = queue_enter;
 
   // An acknowledge seen together with the core reset wins, because the
   // canceller acknowledges only an access that it has made.
@@ -310,12 +303,10 @@ module control_port (
       state <= PORT_IDLE;
       coefficient_error <= 1'b0;
       queued <= 1'b0;
-      queue_owned <= 1'b0;
     end else begin
       state <= state_next;
       coefficient_error <= coefficient_error_next;
       queued <= queued_next;
-      queue_owned <= queue_owned_next;
     end
   end
 
@@ -414,8 +405,8 @@ module control_port (
 
   always_ff @(posedge register_clk) begin
     if (pend_load) begin
-      pend_write <= load_write;
-      pend_index <= load_write ? axi_awaddr[12:2] : axi_araddr[12:2];
+      pend_write <= write_request;
+      pend_index <= write_request ? axi_awaddr[12:2] : axi_araddr[12:2];
       pend_wdata <= axi_wdata;
     end
   end
