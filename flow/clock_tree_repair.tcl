@@ -109,6 +109,10 @@ dict for {name clock_net} $::sram_clocks {
 estimate_parasitics -placement
 report_sram_clocks "as built, "
 
+# Bring the logic clock gates' branches to the free-running registers
+set ::delay_cell BUFx4_ASAP7_75t_L
+source [file join $::env(FLOW_ROOT) flow gate_balance.tcl]
+
 # Delay the control clock to the core clock at the crossing registers
 # Both trees start at their ports, so buffers at the root of the smaller control tree move all of it.
 set ::delay_cell BUFx4_ASAP7_75t_L

@@ -103,7 +103,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory flow-checks-fails
 
 # Clock tree to GDS
-FLOW_CTS_INPUTS = flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc flow/clock_tree.tcl flow/scan_enable_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl \
+FLOW_CTS_INPUTS = flow/flow.sdc flow/clock_tree.sdc constraints/func.sdc flow/clock_tree.tcl flow/scan_enable_tree.tcl flow/clock_tree_repair.tcl flow/gate_balance.tcl flow/clock_report.tcl \
 	flow/useful_skew.tcl flow/slvt_cap.tcl flow/port_buffers.tcl flow/supply_check.tcl flow/layer_rc.tcl
 FLOW_GRT_INPUTS = flow/global_route.tcl flow/wire_rc.tcl flow/global_route_repair.tcl flow/clock_repairs.tcl flow/clock_report.tcl flow/slvt_cap.tcl flow/supply_check.tcl
 FLOW_ROUTE_INPUTS = flow/supply_check.tcl flow/layer_rc.tcl
