@@ -60,6 +60,9 @@ foreach pin [dict get [registers_by_clock] core_clk] {
 set free_mean [mean_arrival $free_pins max]
 puts [format "clock: %d free-running core_clk registers, mean %.1f ps at slow" [llength $free_pins] $free_mean]
 
+# A buffer goes in only where the branch is earlier than half a buffer's delay. The first is taken at the
+# 25.6 ps that one delay buffer on ctl_clk measured in run 22's tree, and each later one at the step just seen.
+set ::gate_delay_step 25.6
 set balance_buffers 0
 dict for {name pins} $gates {
   if {[llength $pins] == 0} {
@@ -74,9 +77,9 @@ dict for {name pins} $gates {
   }
   set early [expr {$free_mean - [mean_arrival $pins max]}]
   puts [format "clock: gate %s, %d registers, %.1f ps before the free-running mean at slow" $name [llength $pins] $early]
-  set step 0.0
+  set step $::gate_delay_step
   set added 0
-  while {$early > $step / 2 && $early > 5.0} {
+  while {$early > $step / 2} {
     if {$added >= 8} {
       utl::error FLW 209 "the branch of $name is still $early ps early after $added buffers"
     }
@@ -89,8 +92,12 @@ dict for {name pins} $gates {
     update_arrivals
     set before $early
     set early [expr {[mean_arrival $free_pins max] - [mean_arrival $pins max]}]
-    set step [expr {max($step, $before - $early)}]
+    set step [expr {$before - $early}]
     puts [format "clock: gate %s, %d buffers ahead of its clock pin, %.1f ps before the free-running mean" $name $added $early]
+    if {$step <= 0} {
+      puts "clock: gate $name, the last buffer did not delay its branch"
+      break
+    }
   }
 }
 puts "clock: $balance_buffers buffers ahead of logic clock gates"
