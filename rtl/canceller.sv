@@ -387,7 +387,10 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the operands on the updater's gated clock, which the gate passes
+  // whenever align_update is high. The products that they feed then launch
+  // and capture on one branch of the clock tree.
+  always_ff @(posedge gated_clk) begin
     if (align_update) begin
       update_error <= cleaned;
       update_regressor <= align_regressor;
