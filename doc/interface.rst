@@ -236,8 +236,9 @@ cycles after its first subcarrier, if no subcarrier of another tag and no core
 reset comes first. Access time below gives the longest wait. A coefficient
 access in the same cycle as the start of a prefetch is served first, and the
 prefetch then reads the new value. A coefficient access that a core reset
-finds not yet made answers SLVERR and changes nothing, and one already made
-answers OKAY, even if its response comes after the reset has started. The core
+finds not yet made answers SLVERR and changes nothing (a read returns 0),
+and one already made answers OKAY, even if its response comes after the reset
+has started. The core
 decides its SRAM cycles from the registered reset, so an access is made in its
 cycle also when ``rst_n`` is first low in that cycle. Count core cycles from
 the cycle in which an access is presented to an idle port, where cycle 1
@@ -318,8 +319,11 @@ presented while an abandoned one still waits is itself a waiting access: it
 is made after the abandoned one, it sees every core reset, and a later control
 reset abandons it in the same way. The port holds two abandoned accesses, the
 one raised to the core and one more. A coefficient access presented while it
-holds two, until the core has answered the first, is not let wait: it answers
-SLVERR at once and changes nothing, as one that a core reset refuses. A core
+holds two is not let wait: it answers SLVERR at once, as a register access is
+answered, and changes nothing (a read returns 0), as one that a core reset
+refuses. The port holds the first until one control cycle after it samples
+the core's answer to it, so an access presented in that cycle can still be
+refused. A core
 reset finds the abandoned accesses not made and drops them. Both resets must be applied
 together at power-up.
 

@@ -438,6 +438,7 @@ class Schedule:
         self.coefficient_arrivals = []
         self.waiting = []
         self.abandoned = set()
+        self.refused = []
         self.drained = -INFINITY
 
     # Event queue
@@ -547,6 +548,12 @@ class Schedule:
         self.blocks.append((self.block_start, time))
         self.block_start = None
 
+        # Keep every refusal clear of the end of the hold, where the port lets an access wait again
+        for index, presented in self.refused:
+            if presented > time - ENGINE_MARGIN:
+                raise Refused(f"access {index} is refused {time - presented} cycles before the hold ends")
+        self.refused = []
+
         # Serve the waiting accesses in order, the abandoned ones first
         served = None
         for index, arrival in self.waiting:
@@ -586,17 +593,16 @@ class Schedule:
             self.finish_op(index, low + self.v.answer, SLVERR, None)
         self.waiting = []
         self.abandoned = set()
+        self.refused = []
 
     def on_control_reset(self, low):
         # Abandon the waiting access that the master still presents
-        # The port holds two abandoned accesses and loses a third, which the schedule does not follow.
+        # No access waits behind two abandoned ones, since the port refuses it, so at most two are held.
         live = [index for index, _ in self.waiting if index not in self.abandoned]
         if live:
             index = live[-1]
             if self.owned_reset(self.case.ops[index]) != low:
                 raise Refused(f"access {index} waits across a control reset that it does not own")
-            if len(self.abandoned) >= 2:
-                raise Refused(f"access {index} is abandoned behind two abandoned accesses")
             self.abandoned.add(index)
             self.finish_op(index, low, OKAY, None)
 
@@ -809,6 +815,14 @@ class Schedule:
             live = [other for other, _ in self.waiting if other not in self.abandoned]
             if live:
                 raise Refused(f"access {index} waits beside access {live[0]}")
+
+            # Refuse at once an access behind two abandoned ones, which changes nothing
+            if len(self.abandoned) >= 2:
+                if operation["reset_after"] is not None:
+                    raise Refused(f"access {index} is refused, but its reset expects it to wait")
+                self.refused.append((index, self.op_result[index]["issue"]))
+                self.finish_op(index, max(time, self.op_result[index]["issue"] + self.v.answer), SLVERR, None)
+                return
             self.waiting.append((index, time))
             return
         if operation["reset_after"] is not None:
@@ -842,7 +856,9 @@ class Schedule:
         operation = ops[index]
         time = max(operation["at"], earliest)
         if operation["exact"]:
-            if earliest > operation["at"] - 40:
+            # An access abandoned by a control reset ends exactly at the reset, so the next may follow closely
+            slack = 0 if index > 0 and ops[index - 1]["abandon"] else 40
+            if earliest > operation["at"] - slack:
                 raise Refused(f"access {index} cannot start at its exact cycle")
             time = operation["at"]
         time += time % 2
@@ -1827,8 +1843,7 @@ def build_resetaccess():
 
 def abandon_behind(case, time, tag, next_target):
     # Abandon a read and a write behind it while a cancelled burst holds the coefficients, then present an
-    # access to the written coefficient behind both, which waits unlatched until the write leaves the pending
-    # slot and must be made after it
+    # access to the written coefficient behind both, which the port refuses at once, so the write alone is made
     for last in ("read", "write"):
         burst_end = access_epoch(case, time, tag, f"window {tag}")
         start = burst_end - (N - 1)
@@ -1842,7 +1857,7 @@ def abandon_behind(case, time, tag, next_target):
                             exact=True, label=f"C[{second_k}] write behind the abandoned read, abandoned in turn")
         reset_end = case.reset_after(second, "control", 40, 8)
         case.access(last == "write", COEFFICIENT + 4 * second_k, int(case.rng.integers(0, 1 << 32)),
-                    at=reset_end + 100, label=f"C[{second_k}] {last} behind two abandoned accesses")
+                    at=reset_end + 100, label=f"C[{second_k}] {last} behind two abandoned accesses, refused")
         case.read(COEFFICIENT + 4 * second_k, at=burst_end + 1500, label=f"C[{second_k}] after the burst")
 
         # Unfreeze the updates, which the control resets stopped
@@ -1852,12 +1867,46 @@ def abandon_behind(case, time, tag, next_target):
     return time, tag
 
 
+def refuse_behind(case, time, tag, second_wait, values, unfreeze):
+    # After a core reset, prepare a window whose burst comes late, abandon a read and a write behind it while
+    # the coefficients are held, and present a third write, which the port refuses at once
+    reset_end = case.core_reset(time, 40)
+    segment = case.new_segment()
+    s = 3000 - N - 4
+    case.stream(reset_end + 20, 3000, spacing=2)
+    descriptor = cadence_window(case, segment, s, tag, lead=4, label=f"window {tag}")
+
+    # Present the read about 300 cycles after the window is prepared at the slowest timing
+    at = descriptor + max(v.start + v.total for v in VARIANTS) + 320
+    at += at % 2
+    first = case.read(COEFFICIENT + 4 * 1700, at=at, exact=True, label=f"C[1700] read abandoned before burst {tag}")
+    reset_end = case.reset_after(first, "control", 300, 2)
+    second = case.write(COEFFICIENT + 4 * 1600, values[0], at=reset_end + 20, exact=True,
+                        label=f"C[1600] write behind the abandoned read, abandoned after {second_wait} cycles")
+    reset_end = case.reset_after(second, "control", second_wait, 2)
+    case.write(COEFFICIENT + 4 * 1601, values[1], at=reset_end + 20, done_window=(reset_end + 20, reset_end + 50),
+               label="C[1601] write behind two abandoned accesses, refused at once")
+
+    # Let the burst update the coefficients where asked, which the control resets stopped
+    if unfreeze:
+        case.write(CONTROL, control_word(4, False), at=reset_end + 200, label="updates again before the burst")
+    burst_end = case.burst(tag, at + 2700, source=(segment, s))
+    case.read(COEFFICIENT + 4 * 1600, at=burst_end + 500, label="C[1600] after the burst")
+    case.read(COEFFICIENT + 4 * 1601, at=burst_end + 600, label="C[1601] after the burst")
+    case.write(CONTROL, control_word(4, False), at=burst_end + 700, label="updates again")
+    return burst_end + 1000
+
+
 def build_abandonqueue():
     case = Case("abandonqueue", 1414)
     case.write(CONTROL, control_word(4, False))
     case.preload(echo_coefficients(case.rng))
     targets = iter(range(300, N, 211))
     time, tag = abandon_behind(case, 20, 200, lambda: next(targets))
+
+    # A write refused behind two abandoned accesses, the second abandoned after 40 and after 800 cycles
+    time = refuse_behind(case, time, 40, 40, (0x7FFF4000, 0x7FFF4001), False)
+    time = refuse_behind(case, time, 41, 800, (0x7FFF4002, 0x7FFF4003), True)
     burst_end = access_epoch(case, time, tag, f"window {tag}")
     case.descriptor(burst_end + 3000, tag + 1, 0, "last window waits")
     case.final_reads(burst_end + 1000, sample_indices())

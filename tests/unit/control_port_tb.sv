@@ -75,16 +75,8 @@ module control_port_tb;
   int errors = 0;
 
   // Report a failed check
-  // A check of a listed miss is reported and counted apart, so that the
-  // miss stays visible without failing the bench.
-  int   listed_misses = 0;
-  logic listing = 1'b0;
-
   task automatic check(input logic condition, input string message);
-    if (!condition && listing) begin
-      listed_misses++;
-      $display("control_port_tb: LISTED MISS at %0t: %s", $time, message);
-    end else if (!condition) begin
+    if (!condition) begin
       errors++;
       $display("control_port_tb: FAIL at %0t: %s", $time, message);
     end
@@ -318,6 +310,111 @@ module control_port_tb;
     axi_rready <= 1'b0;
   endtask
 
+  // Present an access and return its response and the control edges to its handshake and to its response
+  // Edges count from the first control edge at which the port samples the access. An access not accepted
+  // within the limit is withdrawn and returns -1 for both.
+  task automatic axi_access(input logic write, input logic [15:0] address, input logic [31:0] data, input int limit,
+                            output logic [1:0] response, output logic [31:0] read_data, output int accept_edges,
+                            output int response_edges);
+    int edges;
+    response = 2'bxx;
+    read_data = 'x;
+    accept_edges = -1;
+    response_edges = -1;
+    if (write) begin
+      axi_awvalid <= 1'b1;
+      axi_awaddr <= address;
+      axi_wvalid <= 1'b1;
+      axi_wdata <= data;
+    end else begin
+      axi_arvalid <= 1'b1;
+      axi_araddr <= address;
+    end
+    edges = 0;
+    do begin
+      step_control();
+      edges++;
+    end while (!(write ? (axi_awready && axi_wready) : axi_arready) && edges < limit);
+    if (!(write ? (axi_awready && axi_wready) : axi_arready)) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_arvalid <= 1'b0;
+      return;
+    end
+
+    // Take the handshake, then wait for the response
+    step_control();
+    edges++;
+    accept_edges = edges;
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_arvalid <= 1'b0;
+    axi_bready <= write;
+    axi_rready <= !write;
+    while (!(write ? axi_bvalid : axi_rvalid) && edges < accept_edges + limit) begin
+      step_control();
+      edges++;
+    end
+    if (write ? axi_bvalid : axi_rvalid) begin
+      response = write ? axi_bresp : axi_rresp;
+      read_data = axi_rdata;
+      step_control();
+      edges++;
+      response_edges = edges;
+    end
+    axi_bready <= 1'b0;
+    axi_rready <= 1'b0;
+  endtask
+
+  // Present a coefficient access that the port must refuse at once
+  // A refused access is answered as a register access is: every ready and response output comes from a
+  // register, so the handshake falls at the second control edge and the response is taken at the third. An
+  // access that the port lets wait instead is followed until it is answered, so that what it changed shows.
+  task automatic refused_access(input logic write, input int k, input logic [31:0] data, input string what);
+    logic [1:0]  response;
+    logic [31:0] read_data;
+    int          accept_edges;
+    int          response_edges;
+    int          served_before;
+    logic [43:0] raised;
+    string       access;
+
+    served_before = served;
+    raised = {coef_write, coef_index, coef_wdata};
+    access = $sformatf("%s: %s of %0d", what, access_name(write), k);
+    axi_access(write, coefficient_address(k), data, 400, response, read_data, accept_edges, response_edges);
+    if (response_edges < 0) begin
+      check(1'b0, $sformatf("%s not answered within 400 control cycles", access));
+      abandon_access();
+      repeat (4) step_control();
+      return;
+    end
+    check(accept_edges <= 2 && response_edges <= 3,
+          $sformatf("%s accepted after %0d and answered after %0d control edges, expected 2 and 3 as a register access",
+                    access, accept_edges, response_edges));
+    check(response == SLVERR, $sformatf("%s answered %0d, expected SLVERR", access, response));
+    if (!write) begin
+      check(read_data == 32'd0, $sformatf("%s returned %h, expected 0", access, read_data));
+    end
+    check(served == served_before, $sformatf("%s: %0d accesses made before its response", access,
+                                             served - served_before));
+    check(coef_req && {coef_write, coef_index, coef_wdata} == raised,
+          $sformatf("%s: request to the core changed before its response", access));
+  endtask
+
+  // Present a register read and check that it is answered in the edges that a refused access takes
+  task automatic register_read_timed(input string what);
+    logic [1:0]  response;
+    logic [31:0] read_data;
+    int          accept_edges;
+    int          response_edges;
+
+    axi_access(1'b0, 16'h0004, 32'd0, 20, response, read_data, accept_edges, response_edges);
+    check(accept_edges == 2 && response_edges == 3 && response == OKAY && read_data == 32'd64,
+          $sformatf("%s: EDGE read accepted after %0d and answered after %0d control edges, %0d, %h", what,
+                    accept_edges, response_edges, response, read_data));
+  endtask
+
   function automatic logic [15:0] coefficient_address(input int k);
     return 16'(16'h8000 + 4 * k);
   endfunction
@@ -386,12 +483,28 @@ module control_port_tb;
     end
   endtask
 
-  // Count control edges
-  int control_edges = 0;
+  // Count control edges and note each edge at which the port first samples an acknowledge
+  int   control_edges = 0;
+  int   ack_edges [$];
+  logic ack_sampled = 1'b0;
 
   always @(posedge ctl_clk) begin
     control_edges++;
+    if (coef_ack === 1'b1 && !ack_sampled) begin
+      ack_edges.push_back(control_edges);
+    end
+    ack_sampled = coef_ack === 1'b1;
   end
+
+  // Find the first acknowledge sampled after a control edge
+  function automatic int ack_after(input int edge_number);
+    foreach (ack_edges[i]) begin
+      if (ack_edges[i] > edge_number) begin
+        return ack_edges[i];
+      end
+    end
+    return -1;
+  endfunction
 
   // Leave an abandoned read of 1800 raised to the canceller and an abandoned write of 1600 in the pending slot
   task automatic abandon_read_and_write(input string what);
@@ -811,14 +924,12 @@ module control_port_tb;
       logic        third_write;
       int          phase;
       int          start;
-      int          positions [3];
-      logic [31:0] third_data;
+      int          positions [2];
       string       what;
 
       // Vary the third access and the core edge at which the burst ends
       third_write = variant[0];
       phase = variant[1];
-      third_data = third_write ? 32'h5A5A_1900 : initial_coefficient(1900);
       what = $sformatf("%s of 1900 behind an abandoned read of 1800 and write of 1600, burst end seen at a core edge %s",
                        access_name(third_write), edge_name(phase));
       coefficients[1600] = initial_coefficient(1600);
@@ -837,47 +948,35 @@ module control_port_tb;
       abandon_access();
       hold_waiting(10, $sformatf("%s: after the second control reset", what));
 
-      // Present the third access and end the burst while it waits
-      // The slot holds the abandoned write, so the third access is not latched until that write starts.
+      // Expect the third access refused at once, while the burst holds the coefficients for 100 control cycles more
       fork
-        if (third_write) begin
-          axi_write(coefficient_address(1900), third_data, OKAY, 400);
-        end else begin
-          axi_read(coefficient_address(1900), third_data, OKAY, 400);
+        begin
+          refused_access(third_write, 1900, 32'h5A5A_1900, what);
+          hold_waiting(20, $sformatf("%s: after the refused access", what));
         end
         begin
-          hold_waiting(100, $sformatf("%s: third access", what));
+          repeat (100) step_control();
           repeat (phase) @(posedge clk);
           #0.1;
           canceller_busy = 1'b0;
         end
       join
 
-      // Check the order and that the third access was accepted only once made
+      // Expect the two abandoned accesses made in order, without a response
+      hold_waiting(40, $sformatf("%s: after the burst end", what));
       positions[0] = served_position(start, 1'b0, 1800);
       positions[1] = served_position(start, 1'b1, 1600);
-      positions[2] = served_position(start, third_write, 1900);
-      check(positions[0] >= 0 && positions[1] > positions[0] && positions[2] > positions[1],
-            $sformatf("%s: served at %0d, %0d and %0d of %0d accesses", what, positions[0], positions[1],
-                      positions[2], served_log.size() - start));
-      check(served_log.size() - start == 3, $sformatf("%s: %0d accesses served, expected 3", what,
+      check(positions[0] >= 0 && positions[1] > positions[0],
+            $sformatf("%s: abandoned accesses served at %0d and %0d of %0d accesses", what, positions[0],
+                      positions[1], served_log.size() - start));
+      check(served_log.size() - start == 2, $sformatf("%s: %0d accesses served, expected 2", what,
                                                       served_log.size() - start));
-      if (positions[2] >= 0) begin
-        if (third_write) begin
-          check(last_write_time > served_time[positions[2]],
-                $sformatf("%s: write accepted at %0d ns, made at %0d ns", what, last_write_time,
-                          served_time[positions[2]]));
-        end else begin
-          check(last_read_time > served_time[positions[2]],
-                $sformatf("%s: read accepted at %0d ns, made at %0d ns", what, last_read_time,
-                          served_time[positions[2]]));
-        end
-      end
       check(coefficients[1600] == 32'h2AAA_6000, $sformatf("%s: coefficients[1600] holds %h, expected 2aaa6000", what,
                                                            coefficients[1600]));
-      check(coefficients[1900] == third_data, $sformatf("%s: coefficients[1900] holds %h, expected %h", what,
-                                                        coefficients[1900], third_data));
-      axi_read(coefficient_address(1900), third_data, OKAY);
+      check(coefficients[1900] == initial_coefficient(1900),
+            $sformatf("%s: coefficients[1900] holds %h, expected %h", what, coefficients[1900],
+                      initial_coefficient(1900)));
+      axi_read(coefficient_address(1900), initial_coefficient(1900), OKAY);
       repeat (4) step_control();
     end
 
@@ -887,6 +986,9 @@ module control_port_tb;
       int launch_edge;
       int launch_delay;
       int hits;
+      int refusals;
+      int waits;
+      int answer_lead;
       string where;
 
       // Find the launch of the slot after the burst end, with no access behind it
@@ -898,13 +1000,20 @@ module control_port_tb;
       $display("control_port_tb: %s: slot launches at control edge %0d after the burst end", where, launch_delay);
       hold_waiting(20, $sformatf("launch, %s: after the launch", where));
       hits = 0;
+      refusals = 0;
+      waits = 0;
 
       for (int variant = 0; variant < 18; variant++) begin
         logic        last_write;
         int          offset;
         int          start;
         int          presented_edge;
+        int          answer_edge;
+        int          accept_edges;
+        int          response_edges;
         int          positions [3];
+        logic [1:0]  response;
+        logic [31:0] read_data;
         logic [31:0] last_data;
         string       what;
 
@@ -927,13 +1036,11 @@ module control_port_tb;
           begin
             repeat (3 + launch_delay + offset) step_control();
             presented_edge = control_edges + 1;
-            if (last_write) begin
-              axi_write(coefficient_address(1900), last_data, OKAY, 100);
-            end else begin
-              axi_read(coefficient_address(1900), last_data, OKAY, 100);
-            end
+            axi_access(last_write, coefficient_address(1900), last_data, 100, response, read_data, accept_edges,
+                       response_edges);
           end
         join
+        hold_waiting(20, $sformatf("%s: after the access", what));
 
         // Check that the sweep met the launch where it meant to
         check(launch_edge >= 0 && presented_edge - launch_edge == offset,
@@ -942,83 +1049,219 @@ module control_port_tb;
           hits++;
         end
 
-        // Check the order and that the access was accepted only once made
+        // Expect a refusal before the core answers the read, and a wait once the slot has moved on
+        // Between the two, either outcome is allowed, but it must be kept.
+        answer_edge = ack_after(burst_edge);
+        answer_lead = launch_edge - answer_edge;
+        check(answer_edge >= 0 && answer_edge < launch_edge,
+              $sformatf("%s: read of 1800 answered at control edge %0d, slot launched at %0d", what, answer_edge,
+                        launch_edge));
+        if (presented_edge < answer_edge) begin
+          check(response == SLVERR,
+                $sformatf("%s: presented %0d control edges before the read of 1800 was answered, answered %0d, %s",
+                          what, answer_edge - presented_edge, response, "expected SLVERR"));
+        end
+        if (presented_edge >= launch_edge) begin
+          check(response == OKAY, $sformatf("%s: presented after the slot moved on, answered %0d, expected OKAY", what,
+                                            response));
+        end
+        if (response == SLVERR) begin
+          refusals++;
+        end else if (response == OKAY) begin
+          waits++;
+        end
+
+        // Check the order and the outcome
         positions[0] = served_position(start, 1'b0, 1800);
         positions[1] = served_position(start, 1'b1, 1600);
         positions[2] = served_position(start, last_write, 1900);
-        check(positions[0] >= 0 && positions[1] > positions[0] && positions[2] > positions[1],
-              $sformatf("%s: served at %0d, %0d and %0d of %0d accesses", what, positions[0], positions[1],
-                        positions[2], served_log.size() - start));
-        check(served_log.size() - start == 3, $sformatf("%s: %0d accesses served, expected 3", what,
-                                                        served_log.size() - start));
-        if (positions[2] >= 0) begin
-          if (last_write) begin
-            check(last_write_time > served_time[positions[2]],
-                  $sformatf("%s: write accepted at %0d ns, made at %0d ns", what, last_write_time,
-                            served_time[positions[2]]));
-          end else begin
-            check(last_read_time > served_time[positions[2]],
-                  $sformatf("%s: read accepted at %0d ns, made at %0d ns", what, last_read_time,
-                            served_time[positions[2]]));
-          end
-        end
+        check(positions[0] >= 0 && positions[1] > positions[0],
+              $sformatf("%s: abandoned accesses served at %0d and %0d of %0d accesses", what, positions[0],
+                        positions[1], served_log.size() - start));
         check(coefficients[1600] == 32'h2AAA_6000, $sformatf("%s: coefficients[1600] holds %h, expected 2aaa6000", what,
                                                              coefficients[1600]));
-        check(coefficients[1900] == last_data, $sformatf("%s: coefficients[1900] holds %h, expected %h", what,
-                                                         coefficients[1900], last_data));
+        if (response == SLVERR) begin
+          check(accept_edges >= 0 && accept_edges <= 2 && response_edges >= 0 && response_edges <= 3,
+                $sformatf("%s: refused access accepted after %0d and answered after %0d control edges, expected 2 and 3",
+                          what, accept_edges, response_edges));
+          check(served_log.size() - start == 2, $sformatf("%s: %0d accesses served after a refusal, expected 2", what,
+                                                          served_log.size() - start));
+          if (last_write) begin
+            check(coefficients[1900] == initial_coefficient(1900),
+                  $sformatf("%s: refused write changed coefficients[1900] to %h", what, coefficients[1900]));
+          end else begin
+            check(read_data == 32'd0, $sformatf("%s: refused read returned %h, expected 0", what, read_data));
+          end
+        end else begin
+          check(response == OKAY, $sformatf("%s: answered %0d, expected OKAY or SLVERR", what, response));
+          check(positions[2] > positions[1], $sformatf("%s: served at %0d, %0d and %0d of %0d accesses", what,
+                                                       positions[0], positions[1], positions[2],
+                                                       served_log.size() - start));
+          check(served_log.size() - start == 3, $sformatf("%s: %0d accesses served, expected 3", what,
+                                                          served_log.size() - start));
+          if (positions[2] >= 0) begin
+            if (last_write) begin
+              check(last_write_time > served_time[positions[2]],
+                    $sformatf("%s: write accepted at %0d ns, made at %0d ns", what, last_write_time,
+                              served_time[positions[2]]));
+            end else begin
+              check(last_read_time > served_time[positions[2]],
+                    $sformatf("%s: read accepted at %0d ns, made at %0d ns", what, last_read_time,
+                              served_time[positions[2]]));
+            end
+          end
+          check(coefficients[1900] == last_data, $sformatf("%s: coefficients[1900] holds %h, expected %h", what,
+                                                           coefficients[1900], last_data));
+          if (!last_write) begin
+            check(read_data == last_data, $sformatf("%s: read returned %h, expected %h", what, read_data, last_data));
+          end
+        end
 
-        // Clear an access that the port never made
-        if (positions[2] < 0) begin
+        // Clear an access that the port never answered
+        if (response_edges < 0) begin
           abandon_access();
         end
         repeat (4) step_control();
       end
       check(hits == 2, $sformatf("%s: %0d accesses presented in the cycle of the slot's launch, expected 2", where,
                                  hits));
+      $display("control_port_tb: %s: the port sees the answer to the read of 1800 %0d control cycles before the launch; %0d accesses refused, %0d let wait",
+               where, answer_lead, refusals, waits);
     end
 
-    // Listed miss: the port holds two abandoned accesses, so the third write is lost
-    $display("control_port_tb: write abandoned behind two abandoned accesses (listed miss)");
-    listing = 1'b1;
-    begin
-      int start;
-      int positions [3];
+    $display("control_port_tb: third access refused behind two abandoned accesses, then one let wait once the slot moves on");
+    for (int variant = 0; variant < 2; variant++) begin
+      logic  third_write;
+      int    start;
+      int    positions [3];
+      string what;
 
+      // Refuse a third write, then a third read, while a read and a write behind it are abandoned
+      third_write = variant == 0;
+      what = $sformatf("third %s of 1700 behind an abandoned read of 1800 and write of 1600", access_name(third_write));
       coefficients[1600] = initial_coefficient(1600);
       coefficients[1700] = initial_coefficient(1700);
+      coefficients[1800] = initial_coefficient(1800);
       start = served_log.size();
-
-      // Abandon a read, a write behind it and a write behind both
       canceller_busy = 1'b1;
       present_coefficient(1'b0, 1800, 32'd0);
-      hold_waiting(150, "three abandoned accesses: read of 1800");
+      hold_waiting(150, $sformatf("%s: read of 1800", what));
       abandon_access();
-      hold_waiting(10, "three abandoned accesses: after the first control reset");
+      hold_waiting(10, $sformatf("%s: after the first control reset", what));
       present_coefficient(1'b1, 1600, 32'h2AAA_6000);
-      hold_waiting(20, "three abandoned accesses: write of 1600");
+      hold_waiting(20, $sformatf("%s: write of 1600", what));
       abandon_access();
-      hold_waiting(10, "three abandoned accesses: after the second control reset");
-      present_coefficient(1'b1, 1700, 32'h7FFF_4000);
-      hold_waiting(20, "three abandoned accesses: write of 1700");
-      abandon_access();
-      hold_waiting(20, "three abandoned accesses: after the third control reset");
+      hold_waiting(10, $sformatf("%s: after the second control reset", what));
+      // Expect the third refused at once and a control reset after it to find nothing to abandon, while the burst
+      // holds the coefficients for 100 control cycles more
+      fork
+        begin
+          refused_access(third_write, 1700, 32'h7FFF_4000, what);
+          register_read_timed(what);
+          hold_waiting(20, $sformatf("%s: after the refused access", what));
+          abandon_access();
+          hold_waiting(20, $sformatf("%s: after the third control reset", what));
+        end
+        begin
+          repeat (100) step_control();
+          canceller_busy = 1'b0;
+        end
+      join
 
-      // End the burst and expect all three served in order without a response
-      canceller_busy = 1'b0;
-      hold_waiting(60, "three abandoned accesses: after the burst end");
+      // Expect the first two made in order and the third nowhere
+      hold_waiting(60, $sformatf("%s: after the burst end", what));
       positions[0] = served_position(start, 1'b0, 1800);
       positions[1] = served_position(start, 1'b1, 1600);
-      positions[2] = served_position(start, 1'b1, 1700);
-      check(positions[0] >= 0 && positions[1] > positions[0] && positions[2] > positions[1],
-            $sformatf("three abandoned accesses: served at %0d, %0d and %0d of %0d accesses", positions[0],
-                      positions[1], positions[2], served_log.size() - start));
+      positions[2] = served_position(start, third_write, 1700);
+      check(positions[0] >= 0 && positions[1] > positions[0] && positions[2] < 0,
+            $sformatf("%s: served at %0d, %0d and %0d of %0d accesses", what, positions[0], positions[1],
+                      positions[2], served_log.size() - start));
+      check(served_log.size() - start == 2, $sformatf("%s: %0d accesses served, expected 2", what,
+                                                      served_log.size() - start));
       check(coefficients[1600] == 32'h2AAA_6000,
-            $sformatf("three abandoned accesses: coefficients[1600] holds %h, expected 2aaa6000", coefficients[1600]));
-      check(coefficients[1700] == 32'h7FFF_4000,
-            $sformatf("three abandoned accesses: coefficients[1700] holds %h, expected 7fff4000", coefficients[1700]));
-      axi_read(coefficient_address(1700), 32'h7FFF_4000, OKAY);
+            $sformatf("%s: coefficients[1600] holds %h, expected 2aaa6000", what, coefficients[1600]));
+      check(coefficients[1700] == initial_coefficient(1700),
+            $sformatf("%s: coefficients[1700] holds %h, expected %h", what, coefficients[1700],
+                      initial_coefficient(1700)));
+      axi_read(coefficient_address(1700), initial_coefficient(1700), OKAY);
+      repeat (4) step_control();
     end
-    listing = 1'b0;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      logic        next_write;
+      int          start;
+      int          positions [3];
+      logic [31:0] next_data;
+      string       what;
+
+      // Abandon a read and a write behind it, and hold the write once the core has answered the read
+      next_write = variant == 0;
+      next_data = next_write ? 32'h7FFF_4000 : initial_coefficient(1700);
+      what = $sformatf("%s of 1700 presented once the slot has moved on to the abandoned write of 1600",
+                       access_name(next_write));
+      coefficients[1600] = initial_coefficient(1600);
+      coefficients[1700] = initial_coefficient(1700);
+      coefficients[1800] = initial_coefficient(1800);
+      start = served_log.size();
+      canceller_busy = 1'b1;
+      present_coefficient(1'b0, 1800, 32'd0);
+      hold_waiting(150, $sformatf("%s: read of 1800", what));
+      abandon_access();
+      hold_waiting(10, $sformatf("%s: after the first control reset", what));
+      present_coefficient(1'b1, 1600, 32'h2AAA_6000);
+      hold_waiting(20, $sformatf("%s: write of 1600", what));
+      abandon_access();
+      hold_waiting(10, $sformatf("%s: after the second control reset", what));
+      canceller_busy = 1'b0;
+      for (int waited = 0; waited < 200 && served_log.size() == start; waited++) begin
+        @(posedge clk);
+        #0.1;
+      end
+      canceller_busy = 1'b1;
+      hold_waiting(20, $sformatf("%s: after the read of 1800", what));
+      check(served_log.size() - start == 1 && served_position(start, 1'b0, 1800) == start,
+            $sformatf("%s: %0d accesses served before the second hold, expected the read of 1800", what,
+                      served_log.size() - start));
+      check(coef_req && coef_write && coef_index == 11'd1600,
+            $sformatf("%s: abandoned write of 1600 not raised to the core once the read was answered", what));
+
+      // Expect the new access to wait, behind the raised write, and be made after it
+      fork
+        if (next_write) begin
+          axi_write(coefficient_address(1700), next_data, OKAY, 400);
+        end else begin
+          axi_read(coefficient_address(1700), next_data, OKAY, 400);
+        end
+        begin
+          hold_waiting(100, $sformatf("%s: waiting access", what));
+          canceller_busy = 1'b0;
+        end
+      join
+      positions[0] = served_position(start, 1'b0, 1800);
+      positions[1] = served_position(start, 1'b1, 1600);
+      positions[2] = served_position(start, next_write, 1700);
+      check(positions[0] >= 0 && positions[1] > positions[0] && positions[2] > positions[1],
+            $sformatf("%s: served at %0d, %0d and %0d of %0d accesses", what, positions[0], positions[1],
+                      positions[2], served_log.size() - start));
+      check(served_log.size() - start == 3, $sformatf("%s: %0d accesses served, expected 3", what,
+                                                      served_log.size() - start));
+      if (positions[2] >= 0) begin
+        if (next_write) begin
+          check(last_write_time > served_time[positions[2]],
+                $sformatf("%s: write accepted at %0d ns, made at %0d ns", what, last_write_time,
+                          served_time[positions[2]]));
+        end else begin
+          check(last_read_time > served_time[positions[2]],
+                $sformatf("%s: read accepted at %0d ns, made at %0d ns", what, last_read_time,
+                          served_time[positions[2]]));
+        end
+      end
+      check(coefficients[1600] == 32'h2AAA_6000,
+            $sformatf("%s: coefficients[1600] holds %h, expected 2aaa6000", what, coefficients[1600]));
+      check(coefficients[1700] == next_data,
+            $sformatf("%s: coefficients[1700] holds %h, expected %h", what, coefficients[1700], next_data));
+      repeat (4) step_control();
+    end
 
     $display("control_port_tb: one-cycle core reset against an access waiting behind an abandoned one");
     for (int variant = 0; variant < 8; variant++) begin
@@ -1186,7 +1429,6 @@ module control_port_tb;
     end
 
     repeat (10) step_control();
-    $display("control_port_tb: %0d checks of listed misses failed", listed_misses);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
