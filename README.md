@@ -87,12 +87,12 @@ followed, on 6,353 endpoints, was stopped after about 50 minutes. The coefficien
 updater's product paths, captured about 45 ps early on the canceller's gated
 tree, are where the next change must act, before routing.
 
-Function at the RTL on main, from `make function` at 1b05b25: lock, design,
+Function at the RTL on main, from `make function` at 61517ea: lock, design,
 bench (the twelve runs of the locked bench bit-exact, latency 4 cycles,
-15,173 transform cycles), coverage (99.6% of lines and 97.8% of branches by
-the design's own bench) and mutants (93.3% of 30 and 90.0% of 20 in
-control; survivors 7, 12, 96 and 99) pass. The unit benches pass, the
-control port's with its listed miss (Open).
+15,173 transform cycles), coverage (99.6% of lines and 97.5% of branches by
+the design's own bench) and mutants (96.7% of 30 and 90.0% of 20 in
+control; survivors 7, 96 and 99) pass. The unit benches and the model tests
+pass.
 
 Release 1.2 is not signed off. Its release run, run 20
 ([runs/20](runs/20-release-1.2.rst)), a fresh clone of commit d59409b with
@@ -143,17 +143,13 @@ Open:
   has run only on run 20's global route and final databases.
 * The power of the ungated delay line of 1,601 flip-flops, estimated at 1 to
   2 mW and not yet measured, against the 50.0 mW goal.
-* The port holds two abandoned accesses, the one raised to the core and one
-  more, so a write that a control reset abandons while two abandoned accesses
-  are ahead of it is lost (the interface document, Resets). The control
-  port's unit bench keeps that case as a listed miss: its three checks print
-  `LISTED MISS` and are counted apart from the bench's errors.
-* With a second abandoned access ahead, an access can wait up to 12 cycles
-  longer than the access-time bound, which allows for one; not measured.
-* Mutant 12 (an access presented in the cycle in which the pending slot
-  launches is never latched) survives the design's own bench, because the
-  model cannot place an access in that cycle; the control port's unit bench
-  catches it.
+* The case `abandonqueue`, which holds the accesses refused behind two
+  abandoned ones, runs only as the width-8 extra bench of the mutants and
+  coverage checks (`make function`), not in `make bench`; the control port's
+  unit bench checks the same rule at the port.
+* The design's own bench cannot place an access in the cycle in which the
+  pending slot launches, so only the control port's unit bench covers that
+  boundary.
 * A run of one tag that resumes long after any descriptor is never judged
   for timing, as the interface document gives it, although the canceller
   treats it as a new burst.
