@@ -3,9 +3,11 @@ Run 23: the updater's operands on the gated clock
 
 Run 23 ran the flow of commit 2d2b620 in a fresh clone of main, with
 ``build/`` a link to an empty folder, on the same 15-core machine, every
-stage on 12 threads: ``make grt``, to be followed in the same clone by
-``make signoff FLOW_SIGNOFF_ARGS=--release`` once global route had no
-overflow and met timing. The RTL holds every mend since release 1.2's
+stage on 12 threads: ``make grt``, and then, in the same clone pulled to
+commit 1dbc69b (whose flow inputs are the same, so no stage ran again),
+``make signoff FLOW_SIGNOFF_ARGS=--release`` with the specification's
+locked files beside the clone. It was stopped inside the ECO's reroute, so
+no views or sign-off exist for this RTL. The RTL holds every mend since release 1.2's
 candidate and two changes made for this run:
 
 * ``control_port`` (6c04cd5): a coefficient access presented while the port
@@ -44,6 +46,11 @@ Global route     +15.3        0            +17.7         6,144    0 overflow; 77
                                                                   7 for far clock sinks, 5 for clock
                                                                   slew; 1,170 hold buffers for 6,397
                                                                   endpoints under 18 ps; 99,227 cells
+Routed           -12.5        -182         +9.8          3,873    detailed route 0 violations;
+                                                                  route 3,275 s and final 598 s
+ECO              +30.2 on     0            +15.0         stopped  132 useful skew buffers, 400 cells
+                 estimate                                         added, 861 nets changed; stopped
+                                                                  in its reroute
 ================ ============ ============ ============= ======== ===================================
 
 From the clock tree log::
@@ -72,3 +79,23 @@ That repair took about 75 of the stage's 102 minutes on one thread: a stack
 sample showed it recomputing required times after each buffer
 (``Resizer::journalEnd``, ``Search::findRequireds``), which it does to keep
 the 15 ps setup margin.
+
+Global route to routed. The routed block read -12.5 ps (total -182 ps)
+against +15.3 ps at global route, a loss of 27.8 ps where runs 19 and 20
+lost 35 and 12.3 ps. The worst routed paths end at a delay-line register of
+the tracker (``late_history[1283]``), at ``u_control_port.state[0]`` and at
+``u_boundary_tracker.counter_values[68]`` from ``u_canceller.receive_tag[1]``.
+Routing ended with 0 violations. The ECO found no slew miss and no clock
+pin over 60 ps at slow, delayed 132 register groups by useful skew to reach
++22.1 ps, sized to +30.2 ps on the estimate of the changed nets with hold at
++15.0 ps, and began to route the whole block again; it was stopped there.
+
+Not run
+-------
+
+The ECO's reroute, the threshold swap, the views, sign-off and the own
+checks, the power of the delay line, and the skew between the ``clk`` and
+``ctl_clk`` pins for the integration notes. The ECO's 132 useful skew
+buffers are more than run 19's, whose useful skew moved the latest register
+clock past the mean and failed ``make views-check`` on ``ref_valid``; the
+flow still has no limit on it.

@@ -42,13 +42,16 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 18  power split of release 1.1   67ce3f1      sign-off data  +11.1    0         +13.4  -         -         -
 19  gated SRAM clocks, route     0819e65      GDS            -19.3    -70       +9.5   0         0         -
 19  gated SRAM clocks, ECO 30 ps 0819e65      GDS            +1.9     0         +13.3  0         0 deck    11,104 cells only
-20  1.2 release, global route   9413ad5      global route   +15.2    0         +17.4  0         -         -
+20  1.2 release, global route    9413ad5      global route   +15.2    0         +17.4  0         -         -
 20  1.2 release, routed          9413ad5      GDS            +2.9     0         +5.3   0         0         -
 20  1.2 release, final           9413ad5      GDS            +6.5     0         +8.5   0         0 deck    11,010 cells only
 21  mended RTL, tree             4e86428      clock tree     -100.7   -1,470    +4.4   -         -         -
 21  mended RTL, global route     4e86428      global route   -118.8   -18,374   -      -         -         stopped
 22  ungated delay line, tree     1b05b25      clock tree     -47.6    -364      +8.8   -         -         -
 22  ungated delay line, GRT      1b05b25      global route   +11.1    -         -42.6  -         -         stopped
+23  operands gated, tree         2d2b620      clock tree     -0.4     -1        +8.8   -         -         -
+23  operands gated, GRT          2d2b620      global route   +15.3    0         +17.7  0         -         -
+23  operands gated, routed       2d2b620      routed         -12.5    -182      +9.8   -         0         ECO stopped
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
@@ -59,7 +62,7 @@ Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
 ``12-route-correlation.rst``, ``13-closure-signoff.rst``,
 ``14-empty-build-signoff.rst``, ``15-release.rst``, ``16-access-bound-eco.rst``,
 ``17-release-1.1.rst``, ``18-power-analysis.rst``, ``19-gated-sram-clocks.rst``,
-``20-release-1.2.rst``, ``21-rtl-mends.rst``, ``22-ungated-delay-line.rst``. Records 11 and 12
+``20-release-1.2.rst``, ``21-rtl-mends.rst``, ``22-ungated-delay-line.rst``, ``23-operands-on-gated-clock.rst``. Records 11 and 12
 describe changes whose results are run 13's. The commit of a row is its RTL's;
 run 07 ran the flow of commit 199be6e, run 08 that of commit 9a79c2a, and run
 13 the flows of commits b115ef8 to 465d4ac, as its record gives; run 14 ran the
@@ -86,4 +89,6 @@ Run 21 ran the flow of commit 4e86428 from an empty build and was stopped in
 the global route stage, whose setup repair made no progress; its rows are the
 flow's own figures. Run 22 ran the flow of commit 1b05b25 and was stopped in
 the global route stage's hold repair; its global route row gives setup after
-useful skew and hold before that repair.
+useful skew and hold before that repair. Run 23 ran the flow of commit 2d2b620
+from an empty build and was stopped in the ECO's reroute; its rows are the
+flow's own figures.

@@ -27,8 +27,9 @@ sign-off workload against release 1.1's 71.4 mW.
 
 The RTL on main after release 1.2's candidate mends three rules of the
 interface document: a coefficient access presented while an access abandoned
-by a control reset is still outstanding is a waiting access in every respect
-(Resets and Registers), a run of subcarriers of one tag ends only at another
+by a control reset is still outstanding is a waiting access in every respect,
+and one presented while the port holds two abandoned accesses is refused at
+once (Resets and Registers), a run of subcarriers of one tag ends only at another
 tag or a core reset, and every late burst start is counted in
 `BURST_TIMING_ERRORS` (Conditions on the neighbours). This RTL has no signed-off
 layout yet (Status).
@@ -73,19 +74,20 @@ locked files beside it, on 12 threads. Release 1.1's are run 17's
 
 ## Status
 
-The RTL on main (commits 4e86428 and 1b05b25, after release 1.2's candidate
-d59409b) has no layout that has passed sign-off. Run 21
-([runs/21](runs/21-rtl-mends.rst)) ran the flow of 4e86428 from an empty
-build and was stopped at global route, where setup repair stood at -118.8 ps:
-the fifty clock gates of that RTL's delay line of late burst starts left the
-canceller's gated clock tree about 100 ps before the register tree. Commit
-1b05b25 makes the delay line an ungated shift register. Run 22
-([runs/22](runs/22-ungated-delay-line.rst)) ran its flow to global route:
-the clock tree ended at -47.6 ps and 94,462 cells, useful skew of 117
-buffers took setup to +11.1 ps at global route, and the hold repair that
-followed, on 6,353 endpoints, was stopped after about 50 minutes. The coefficient
-updater's product paths, captured about 45 ps early on the canceller's gated
-tree, are where the next change must act, before routing.
+The RTL on main (after release 1.2's candidate d59409b) has no layout that
+has passed sign-off. Run 21 ([runs/21](runs/21-rtl-mends.rst)) and run 22
+([runs/22](runs/22-ungated-delay-line.rst)) were stopped at global route,
+where the coefficient updater's products missed setup by up to 118.8 and
+47.6 ps: they launched on the register tree and were captured on the
+canceller's gated branch. Commit 2d2b620 loads the updater's operands on the
+gated clock, so that those paths launch and capture on one branch. Run 23
+([runs/23](runs/23-operands-on-gated-clock.rst)) ran the flow of 2d2b620
+from an empty build: placement repair ended at 0.0 ps, the clock tree at
+-0.4 ps with 92,725 cells and 43.3 ps of core_clk skew at slow, and global
+route with no overflow at +15.3 ps and hold at +17.7 ps. Routing ended with
+0 violations at -12.5 ps of setup (total -182 ps) and +9.8 ps of hold. The
+ECO, which this run needed, was stopped in its reroute, so the views,
+sign-off and the own checks of this RTL have not run.
 
 Function at the RTL on main, from `make function` at 61517ea: lock, design,
 bench (the twelve runs of the locked bench bit-exact, latency 4 cycles,
@@ -136,11 +138,15 @@ What release 1.2 changed, from release 1.1:
 
 Open:
 
-* A layout of the RTL on main: the flow from RTL to GDS, the ECO, the views
-  and `make signoff FLOW_SIGNOFF_ARGS=--release` in a fresh clone, then the
-  README's targets table, status and releases from that run. It also runs
-  the clock slew repair of da34e45 in a full flow for the first time, which
-  has run only on run 20's global route and final databases.
+* A signed-off layout of the RTL on main: run 23's ECO, threshold swap and
+  views, and `make signoff FLOW_SIGNOFF_ARGS=--release` in a fresh clone,
+  then the README's targets table, status and releases from that run. Run
+  23 lost 27.8 ps of setup from global route to routing, and its ECO added
+  132 useful skew buffers, with no limit on them in the flow.
+* The hold repair at global route took about 75 minutes on one thread in
+  run 23 for 6,397 endpoints under its 18 ps margin, most of them scan
+  inputs, which puts `make signoff` from an empty build further over its
+  4 hours.
 * The power of the ungated delay line of 1,601 flip-flops, estimated at 1 to
   2 mW and not yet measured, against the 50.0 mW goal.
 * The case `abandonqueue`, which holds the accesses refused behind two
