@@ -112,6 +112,10 @@ export ECO_HOLD_KEEP = 5
 # Setup margin of the threshold swap on the routed ECO database, in ps. Rerouting in the ECO moved setup by
 # up to 13 ps against the repaired figure in run 13.
 export TRIM_SETUP_MARGIN = 5
+# Power swap to RVT: a logic cell's worst setup path must have TRIM_RVT_SLACK to spare, in ps, and a path
+# that falls under TRIM_RVT_FLOOR gets its swapped cells back. The floor is the ECO's setup margin.
+export TRIM_RVT_SLACK = 100
+export TRIM_RVT_FLOOR = 30
 
 # Views
 DRIVER_LIB_TYPICAL = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz

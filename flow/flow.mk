@@ -151,7 +151,9 @@ eco: final
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/echo_canceller/trim
 FLOW_TRIM_INPUTS = flow/vt_swap.tcl flow/slvt_cap.tcl flow/timing_report.tcl flow/clock_report.tcl flow/flow.sdc flow/clock_tree.sdc \
 	constraints/func.sdc constraints/shift.sdc
-FLOW_TRIM_ORFS = $(FLOW_ORFS) FLOW_VARIANT=trim
+# The threshold swap puts RVT cells in the final database, so the stages that read it load RVT too.
+FLOW_FINAL_VT = ASAP7_USE_VT="LVT SLVT RVT"
+FLOW_TRIM_ORFS = $(FLOW_ORFS) FLOW_VARIANT=trim $(FLOW_FINAL_VT)
 FLOW_TRIM = $(FLOW_TRIM_ORFS) TRIM_SOURCE=$(FLOW_ECO_RESULTS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_trim && \
 	$(FLOW_TRIM_ORFS) do-6_report do-gds && \
 	$(FLOW_TRIM_ORFS) REPORT_MODE=func run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=7_timing_func && \
@@ -164,7 +166,7 @@ trim: eco
 # Each Liberty corner is written in an openroad session of its own.
 FLOW_VIEWS = $(FLOW_WORK)/views
 FLOW_VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
-FLOW_VIEW = $(FLOW_ORFS) FLOW_VARIANT=trim VIEWS_DIR=$(FLOW_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
+FLOW_VIEW = $(FLOW_ORFS) FLOW_VARIANT=trim $(FLOW_FINAL_VT) VIEWS_DIR=$(FLOW_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
 FLOW_VIEW_SESSIONS = mkdir -p $(FLOW_VIEWS) && cp $(FLOW_FINAL)/6_final.gds $(FLOW_VIEWS)/echo_canceller.gds && \
 	cp $(FLOW_FINAL)/6_final.v $(FLOW_VIEWS)/echo_canceller.v && \
 	$(FLOW_VIEW) VIEW=abstract RUN_LOG_NAME_STEM=7_views_abstract && \
@@ -232,3 +234,24 @@ clock-slew:
 	  CLOCK_SLEW_RESULTS=$(abspath $(CLOCK_SLEW_RESULTS)) CLOCK_SLEW_STAGE=$(CLOCK_SLEW_STAGE) \
 	  CLOCK_SLEW_SPLIT=$(CLOCK_SLEW_SPLIT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_slew.tcl \
 	  RUN_LOG_NAME_STEM=clock_slew_$(CLOCK_SLEW_STAGE) | grep --line-buffered -E '^clock-slew|^clock:|ERROR|^Error'
+
+# Skew between the clk and ctl_clk pins that the top may leave, from the slack of the paths between the
+# two clocks at each corner (flow/crossing_skew.tcl), on the final database with sign-off's parasitics;
+# fails where a corner leaves none or an input is missing
+CROSSING_RESULTS ?= $(FLOW_FINAL)
+CROSSING_PARASITICS ?= $(FLOW_SIGNOFF_OUT)/parasitics
+CROSSING_SDC ?= $(FLOW_ROOT)/constraints/func.sdc
+CROSSING_WORK ?= $(FLOW_WORK)/crossing_skew
+CROSSING_OUT = $(abspath $(CROSSING_WORK))
+
+.PHONY: crossing-skew
+crossing-skew:
+	@mkdir -p $(CROSSING_OUT)
+	@set -o pipefail; for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%%:*}; spef=$(abspath $(CROSSING_PARASITICS))/$${pair##*:}.spef; \
+	  $(FLOW_ORFS) $(FLOW_FINAL_VT) NUM_CORES=4 WORK_HOME=$(CROSSING_OUT) RESULTS_DIR=$(CROSSING_OUT) LOG_DIR=$(CROSSING_OUT) \
+	    REPORTS_DIR=$(CROSSING_OUT) OBJECTS_DIR=$(CROSSING_OUT) CROSSING_RESULTS=$(abspath $(CROSSING_RESULTS)) \
+	    CROSSING_SPEF=$$spef CROSSING_SDC=$(abspath $(CROSSING_SDC)) CROSSING_CORNER=$$corner \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/crossing_skew.tcl RUN_LOG_NAME_STEM=crossing_skew_$$corner \
+	    | grep --line-buffered -E '^crossing-skew|ERROR|^Error' || exit 1; \
+	done

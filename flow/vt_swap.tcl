@@ -93,6 +93,95 @@ if {100.0 * $slvt / $cells > $::env(SLVT_SHARE_LIMIT)} {
   utl::error FLW 161 "the swaps took SLVT to $slvt of $cells cells, over $::env(SLVT_SHARE_LIMIT)%"
 }
 
+# Swap LVT logic cells with setup slack to spare to their RVT twins, for power
+# An RVT cell has its LVT twin's footprint and pins, so the wires stay as routed, and the kit's typical
+# Liberty gives it 20 to 50% less internal energy. It is slower, so a cell is swapped only where the worst
+# setup path through its output has TRIM_RVT_SLACK to spare, and the swapped cells on any path that then
+# falls under TRIM_RVT_FLOOR go back to LVT. A slower data cell only adds to hold. Clock cells, flip-flops
+# and held cells keep their threshold. The ECO database has no RVT library, so its LEF is read here.
+set rvt_library asap7sc7p5t_28_R_1x_220121a
+if {[[ord::get_db] findLib $rvt_library] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/$rvt_library.lef
+}
+set rvt_slack $::env(TRIM_RVT_SLACK)
+set rvt_floor $::env(TRIM_RVT_FLOOR)
+set slew_before [sta::max_slew_violation_count]
+set capacitance_before [sta::max_capacitance_violation_count]
+set to_rvt {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![string match *_ASAP7_75t_L $name] || [$master isSequential] || [$inst isDoNotTouch] ||
+      [regexp {^(ICG|DHL|DLL|TAP|FILL|DECAP|TIE)} $name]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster [regsub {_L$} $name _R]]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  # Every output must drive a data net whose worst setup path has the slack to spare; a clock net has
+  # no setup path through it, and its slack reads as infinite.
+  set spare 1
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr outputs
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      set spare 0
+      break
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6 || $slack < $rvt_slack} {
+      set spare 0
+      break
+    }
+  }
+  if {$spare && $outputs > 0} {
+    dict set to_rvt [$inst getName] [list $inst $master $twin]
+  }
+}
+foreach {name entry} $to_rvt {
+  lassign $entry inst master twin
+  $inst swapMaster $twin
+}
+report_trim [format "%d cells with %.0f ps to spare to RVT" [dict size $to_rvt] $rvt_slack]
+for {set round 1} {$round <= 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $rvt_floor]
+  set back 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_full_name [get_cells -of_objects $pin]} name] || ![dict exists $to_rvt $name]} {
+        continue
+      }
+      lassign [dict get $to_rvt $name] inst master twin
+      $inst swapMaster $master
+      dict unset to_rvt $name
+      incr back
+    }
+  }
+  report_trim [format "RVT round %d, %d paths under %.0f ps, %d cells back to LVT" $round [llength $paths] \
+    $rvt_floor $back]
+  if {$back == 0} {
+    break
+  }
+}
+# A weaker driver can break a slew or capacitance limit; then every cell goes back to LVT
+if {[sta::max_slew_violation_count] > $slew_before || [sta::max_capacitance_violation_count] > $capacitance_before} {
+  puts "trim: the RVT swaps broke [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance limits, against $slew_before and $capacitance_before;\
+    every cell goes back to LVT"
+  foreach {name entry} $to_rvt {
+    lassign $entry inst master twin
+    $inst swapMaster $master
+  }
+  set to_rvt {}
+  report_trim "RVT swaps undone"
+}
+puts "trim: [dict size $to_rvt] cells to RVT [lrange [dict keys $to_rvt] 0 9]"
+
 # Write the database for the final report and GDS
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
