@@ -168,8 +168,45 @@ for {set round 1} {$round <= 20} {incr round} {
     break
   }
 }
-# A weaker driver can break a slew or capacitance limit; then every cell goes back to LVT
-if {[sta::max_slew_violation_count] > $slew_before || [sta::max_capacitance_violation_count] > $capacitance_before} {
+# A weaker driver can break a slew or capacitance limit: the driver of each net that the report lists goes
+# back to LVT, and if limits are still broken after that, every cell does.
+proc limit_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+proc limits_broken {slew capacitance} {
+  expr {[sta::max_slew_violation_count] > $slew || [sta::max_capacitance_violation_count] > $capacitance}
+}
+for {set round 1} {$round <= 5 && [limits_broken $slew_before $capacitance_before]} {incr round} {
+  set back 0
+  foreach name [limit_violators] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set inst_name [[$driver getInst] getName]
+      if {[$driver isOutputSignal] && [dict exists $to_rvt $inst_name]} {
+        lassign [dict get $to_rvt $inst_name] inst master twin
+        $inst swapMaster $master
+        dict unset to_rvt $inst_name
+        incr back
+      }
+    }
+  }
+  report_trim [format "limit round %d, %d slew and %d capacitance violations, %d drivers back to LVT" $round \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $back]
+  if {$back == 0} {
+    break
+  }
+}
+if {[limits_broken $slew_before $capacitance_before]} {
   puts "trim: the RVT swaps broke [sta::max_slew_violation_count] slew and\
     [sta::max_capacitance_violation_count] capacitance limits, against $slew_before and $capacitance_before;\
     every cell goes back to LVT"
