@@ -2362,6 +2362,10 @@ MACRO echo_canceller
      RECT  0 0 324 162 ;
     LAYER LVTP ;
      RECT  0 0 324 162 ;
+    LAYER RVTN ;
+     RECT  0 0 324 162 ;
+    LAYER RVTP ;
+     RECT  0 0 324 162 ;
     LAYER SLVTN ;
      RECT  0 0 324 162 ;
     LAYER SLVTP ;
