@@ -11,7 +11,8 @@ figures here are in the specification, Floorplan and clocking.
 Every figure below names the run that made it. The figures here are those
 of run 15, the release run of release 1.0 (commit 17ef35c, RTL 964ea4b,
 ``runs/15-release.rst``), unless another run is named; release 1.2's are
-under Changes from release 1.1. The views that you
+under Changes from release 1.1, and release 1.3's (run 23) under Changes
+from release 1.2. The views that you
 integrate are the ones that ``make signoff`` writes at that commit from an
 empty build folder. When you take views from a later run, read its own
 figures from ``make views-check``, ``make pin-map`` and its run record.
@@ -71,8 +72,14 @@ Clocks
 ``clk`` and ``ctl_clk`` of an instance must come from one source with
 rising edges aligned, because the paths between them are timed as
 synchronous, one core period wide. The block balances its two trees
-to each other at its crossing registers, so you must deliver both clock
-edges to the pins of an instance at the same time.
+to each other at its crossing registers. At the pins of an instance,
+``ctl_clk`` may arrive at most 18.9 ps after ``clk`` and at most 24.9 ps
+before it. These are the least, over the three corners, of the setup and
+hold slack of the paths each way between the two clocks in the sign-off
+timing of run 23 (``make crossing-skew``; fast binds both, slow allows 56.5
+and 35.0 ps, typical 34.3 and 40.0 ps). Figures for run 15 were not
+measured; this block's figures hold for the views of run 23
+(``runs/23-operands-on-gated-clock.rst``).
 
 The timing models give the insertion latency of each clock as a minimum and
 a maximum clock tree path, from an ideal edge at the pin to the earliest and
@@ -461,6 +468,58 @@ are new, so each chain holds 523 or 524 flip-flops on ``clk`` (chains 0,
 5 and 10 hold 523) and chain 15 holds 101 on ``ctl_clk``, 7,958 in all,
 and a pattern loads in 652 shift cycles instead of 661 (the scan shift
 check, run 20).
+
+Changes from release 1.2
+------------------------
+
+The views of run 23 (``runs/23-operands-on-gated-clock.rst``) are those of
+the RTL on main after release 1.2, which mends three rules of the interface
+document (Resets and Registers, Conditions on the neighbours). Every pin,
+the outline, the supply grid and the routing obstructions are release
+1.2's; the abstract also obstructs the RVTN and RVTP implant layers, since
+the final database now holds RVT logic cells. Placement and routing are
+new. Every figure in this section is run 23's; take its netlist, SPEF,
+timing models and SDC together, and time the top again with them.
+
+* Power: 49.79 mW at TT on the sign-off workload, 28.67 mW of it in the
+  SRAMs with the fixed 25.0 mW, about 71 mA at 0.7 V; the delay line of
+  1,601 flip-flops added for the burst timing count takes 2.06 mW.
+* Static drop: 0.92% on VDD (6.44 mV) and 0.90% on VSS (6.31 mV).
+* Skew between ``clk`` and ``ctl_clk`` at the pins: see Clocks.
+* Scan: chains 0 to 14 hold 629 or 630 flip-flops on ``clk`` and chain 15
+  holds 147 on ``ctl_clk``, 9,593 in all (the flow's floorplan check).
+
+Port timing and insertion latency of the timing models from ``make
+views-check``, release 1.2 (run 20) / run 23, in ps (``checks/compare_views.py``
+on ``runs/20-views-check-1.2.txt`` and ``runs/23-views-check.txt``):
+
+.. table:: Port timing and insertion latency, run 20 / run 23 (ps)
+
+   =================== =================== ============= ============= =============
+   Ports               Figure              slow          typical       fast
+   =================== =================== ============= ============= =============
+   rx_*, window_*      setup slack         193.6 / 97.8  291.5 / 219.4 338.2 / 280.4
+   rx_*, window_*      hold slack          43.5 / 89.8   28.9 / 53.6   15.1 / 32.7
+   ref_valid, ref_data setup slack         45.1 / 34.8   155.0 / 145.5 211.6 / 207.7
+   ref_valid, ref_data hold slack          66.0 / 81.8   38.7 / 49.2   20.3 / 30.7
+   rst_n               setup slack         98.6 / 85.7   192.9 / 180.8 239.0 / 233.8
+   rst_n               hold slack          8.3 / 24.9    9.9 / 18.8    8.5 / 15.6
+   axi_* inputs        setup slack         333.2 / 136.4 497.7 / 391.8 585.8 / 533.3
+   axi_* inputs        hold slack          53.5 / 95.6   41.6 / 58.7   30.7 / 39.3
+   ctl_rst_n           setup slack         465.4 / 314.3 601.2 / 512.6 675.5 / 616.7
+   ctl_rst_n           hold slack          60.3 / 122.4  42.8 / 80.7   30.0 / 53.5
+   clean_*             clock to output     252.5 / 282.4 174.7 / 187.3 132.9 / 133.9
+   ref_ready           clock to output     203.7 / 178.9 141.3 / 121.8 107.1 / 90.2
+   axi_* outputs       clock to output     168.9 / 168.4 117.5 / 113.7 89.0 / 81.5
+   clk                 insertion, earliest 250.1 / 268.7 187.9 / 203.1 152.4 / 165.7
+   clk                 insertion, latest   326.6 / 363.1 245.5 / 272.8 201.3 / 220.2
+   ctl_clk             insertion, earliest 294.5 / 334.8 220.7 / 248.8 177.4 / 198.9
+   ctl_clk             insertion, latest   362.7 / 425.6 272.8 / 317.4 220.8 / 254.8
+   =================== =================== ============= ============= =============
+
+Every port group passes at every corner; the views check fails only on the
+empty SRAM cell. Both clocks' insertion latency is up to 63 ps later than in
+release 1.2, so balance to the reference registers of run 23's SDC.
 
 Known limits
 ------------

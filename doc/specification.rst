@@ -790,7 +790,13 @@ added 64 useful skew buffers (1 after the tree, 63 at global route and none
 in the ECO) and 10 for far clock sinks.
 
 Flip-flops and clock buffers are LVT. SLVT is used only where repair needs
-it, capped at 25% of the cells.
+it, capped at 25% of the cells. After the ECO, the threshold swap puts on
+RVT, for power, every LVT logic cell whose worst setup path has 100 ps to
+spare; the kit's typical Liberty gives an RVT cell 20 to 50% less internal
+energy than its LVT twin, with the same footprint and pins, so the routing
+stays as it is. The swapped cells on a path that then falls under 30 ps go
+back to LVT, as does the driver of a net whose slew or capacitance limit
+the swap breaks.
 
 Margins
 ~~~~~~~
@@ -827,6 +833,9 @@ Hold in the ECO                  15 ps        routing the block again took 5.5 p
                                               in run 13 and 4.3 ps in run 15
 Setup in the threshold swap      5 ps         paths under it get SLVT logic cells after the ECO, without
                                               a new route
+RVT in the threshold swap        100 ps to    a logic cell goes to RVT where its worst setup path has
+                                 spare, 30 ps this to spare; its cells go back to LVT on a path that falls
+                                 floor        under the floor, the ECO's setup margin
 Static IR drop                   1.5%         half of the 3% per rail, the rest left to the top
 ================================ ============ ==========================================================
 
@@ -912,6 +921,14 @@ and up to 0.1 mW for the ten, so clock energy is about 2.3 mW of the 3.66.
 Run 19 is the first implementation, run 20 the release run of release 1.2
 (``runs/19-gated-sram-clocks.rst``, ``runs/20-release-1.2.rst``). The
 second change was not taken.
+
+Release 1.3 (run 23, ``runs/23-operands-on-gated-clock.rst``) adds the
+tracker's delay line of 1,601 flip-flops for the burst timing count, whose
+registers take 2.06 mW although their data never toggles on the workload.
+With the threshold swap's LVT logic, the block took 50.195 mW; with 61,351
+logic cells on RVT it takes 49.79 mW: 28.67 mW in the SRAMs, 7.95 mW in
+the clock network, 8.05 mW in the flip-flops and 5.13 mW in the other
+logic (``runs/23-power-units.rst``). The delay line is not clock gated.
 
 Timing of the gates. A gate's enable is the macro's chip enable, formed
 from registers in the cycle before the access, and the gate latches it

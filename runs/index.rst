@@ -51,7 +51,10 @@ No  Run                          Commit       Stage reached  WNS      TNS       
 22  ungated delay line, GRT      1b05b25      global route   +11.1    -         -42.6  -         -         stopped
 23  operands gated, tree         2d2b620      clock tree     -0.4     -1        +8.8   -         -         -
 23  operands gated, GRT          2d2b620      global route   +15.3    0         +17.7  0         -         -
-23  operands gated, routed       2d2b620      routed         -12.5    -182      +9.8   -         0         ECO stopped
+23  operands gated, routed       2d2b620      routed         -12.5    -182      +9.8   -         0         -
+23  operands gated, ECO          2d2b620      ECO            +22.9    0         +11.1  -         0         -
+23  operands gated, first final  2d2b620      GDS            +22.9    0         +11.1  0         0 deck    12,078 cells only
+23  1.3, RVT swap, final         2d2b620      GDS            +22.7    0         +14.2  0         0 deck    12,078 cells only
 === ============================ ============ ============== ======== ========= ====== ========= ========= ================
 
 Records: ``01-first-synthesis.rst``, ``02-mutants.rst``,
@@ -90,5 +93,7 @@ the global route stage, whose setup repair made no progress; its rows are the
 flow's own figures. Run 22 ran the flow of commit 1b05b25 and was stopped in
 the global route stage's hold repair; its global route row gives setup after
 useful skew and hold before that repair. Run 23 ran the flow of commit 2d2b620
-from an empty build and was stopped in the ECO's reroute; its rows are the
-flow's own figures.
+from an empty build to the routed database, whose rows are the flow's own
+figures; its ECO was resumed at ff56b31, and the final rows are sign-off's:
+the first at ff56b31, the RVT swap's at 883de24 (trim and views) and 0d1fab8
+(sign-off).

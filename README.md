@@ -25,69 +25,93 @@ new implementation from RTL, with every pin placed where
 `views/echo_canceller.lef` has it, and takes 46.0 mW at TT on the
 sign-off workload against release 1.1's 71.4 mW.
 
-The RTL on main after release 1.2's candidate mends three rules of the
-interface document: a coefficient access presented while an access abandoned
-by a control reset is still outstanding is a waiting access in every respect,
-and one presented while the port holds two abandoned accesses is refused at
-once (Resets and Registers), a run of subcarriers of one tag ends only at another
-tag or a core reset, and every late burst start is counted in
-`BURST_TIMING_ERRORS` (Conditions on the neighbours). This RTL has no signed-off
-layout yet (Status).
+Release 1.3 is the RTL on main after release 1.2's candidate. It mends
+three rules of the interface document: a coefficient access presented while
+an access abandoned by a control reset is still outstanding is a waiting
+access in every respect, and one presented while the port holds two
+abandoned accesses is refused at once (Resets and Registers), a run of
+subcarriers of one tag ends only at another tag or a core reset, and every
+late burst start is counted in `BURST_TIMING_ERRORS` (Conditions on the
+neighbours). It is a new implementation from RTL with release 1.2's
+outline and pins, made by run 23 ([runs/23](runs/23-operands-on-gated-clock.rst)),
+and takes 49.79 mW at TT on the sign-off workload against the 50.0 mW goal,
+with logic cells that have setup to spare on RVT.
 
-<img src="runs/20-routed.png" width="600" alt="Routed layout">
+<img src="runs/23-routed.png" width="600" alt="Routed layout">
 
-The final database of release 1.2's release run, run 20
-([runs/20](runs/20-release-1.2.rst)), at commit d59409b: history SRAMs
-brown, working SRAMs dark blue and coefficient SRAMs green; flip-flops of
-the transform engine blue, of the canceller and updater green, of the
-tracker orange and of the control port purple; other cells grey. Release
-1.0's picture, run 15, is `runs/routed.png`.
+The final database of run 23 ([runs/23](runs/23-operands-on-gated-clock.rst)),
+the layout of release 1.3, at commit 883de24: history SRAMs brown, working
+SRAMs dark blue and coefficient SRAMs green; flip-flops of the transform
+engine blue, of the canceller and updater green, of the tracker orange and
+of the control port purple; other cells grey. Release 1.2's picture, run 20,
+is `runs/20-routed.png`, and release 1.0's, run 15, `runs/routed.png`.
 
 ## Targets and results
 
-Release 1.2's figures are those of run 20 ([runs/20](runs/20-release-1.2.rst)),
-its release run: `make signoff FLOW_SIGNOFF_ARGS=--release` from an empty
-build folder in a fresh clone of commit d59409b, with the specification's
-locked files beside it, on 12 threads. Release 1.1's are run 17's
-([runs/17](runs/17-release-1.1.rst)), and release 1.0's, run 15's, are in
-[runs/15](runs/15-release.rst).
+Release 1.3's figures are those of run 23 ([runs/23](runs/23-operands-on-gated-clock.rst)):
+the flow of commit 2d2b620 from an empty build folder in a fresh clone to
+global route, resumed to the ECO at ff56b31, the trim and views at 883de24,
+and sign-off at 0d1fab8 with the specification's locked files beside the
+clone, on 12 threads. Release 1.2's are run 20's
+([runs/20](runs/20-release-1.2.rst)), release 1.1's run 17's
+([runs/17](runs/17-release-1.1.rst)) and release 1.0's run 15's
+([runs/15](runs/15-release.rst)).
 
-| Target | Limit | Release 1.1 (run 17) | Release 1.2 (run 20) | Source |
+| Target | Limit | Release 1.2 (run 20) | Release 1.3 (run 23) | Source |
 |---|---|---|---|---|
-| Power at TT, sign-off workload | at most 50.0 mW (release 1.2) | 71.4 mW, 54.0 of it in the SRAMs | 46.0 mW (45.96), 28.7 of it in the SRAMs | sign-off power, an estimate |
-| Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles in all twelve bench runs | 4 cycles, the locked bench unchanged | bench, sign-off goals |
+| Power at TT, sign-off workload | at most 50.0 mW | 46.0 mW (45.96), 28.7 of it in the SRAMs | 49.79 mW, 28.67 of it in the SRAMs, 2.06 in the delay line's registers | sign-off power, an estimate |
+| Subcarrier latency, every subcarrier | at most 9 cycles | 4 cycles, the locked bench unchanged | 4 cycles | bench, sign-off goals |
 | Three transforms of a window, from its descriptor | at most 19,296 cycles | 15,173 | 15,173 | bench, sign-off goals |
-| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | setup +11.1 ps in func, +6.27 ns in shift | setup +6.5 ps in func, +6.32 ns in shift; +145.5 ps at TT, +207.9 ps at FF | sign-off |
-| Hold, every corner | 0 ps; 5 ps at FF for the top | +13.4 ps at FF in both modes | +8.5 ps at FF in both modes, +14.5 at TT, +18.6 at SS | sign-off |
-| Clock slew, skew and port registers | clock slew at most 60 ps at TT; port registers within 5% of their clock's period from the mean | met | missed: one pin at 61.9 ps of slew at TT (`u_control_port.edge_length[5]`); clock skew 66.3 ps, port registers within 47.0 ps (`clk`, limit 48.8) and 47.8 ps (`ctl_clk`, limit 97.7) | sign-off clocks check |
-| Size | ceiling 100,000 cells | 75,715 after resynthesis; 86,387 placed cells | 76,342 after synthesis; 85,598 placed cells | sign-off |
-| Outline and abstract | frozen 324.0 x 162.0 um; `views/echo_canceller.lef` | the same outline and abstract | the same outline; the rebuilt abstract equals `views/echo_canceller.lef`, and run 20's LEF equals it byte for byte | sign-off frozen and rebuilt checks |
+| Core clock at SS, 0.63 V, 100 C | 976.6 ps, both modes | setup +6.5 ps in func, +6.32 ns in shift | setup +22.7 ps in func, +6.14 ns in shift; +149.0 ps at TT, +210.9 ps at FF | sign-off |
+| Hold, every corner | 0 ps; 5 ps at FF for the top | +8.5 ps at FF in both modes | +14.2 ps at FF in both modes, +24.4 at TT, +37.6 at SS | sign-off |
+| Clock slew, skew and port registers | clock slew at most 60 ps at TT; port registers within 5% of their clock's period from the mean | missed: one pin at 61.9 ps of slew at TT | met: slew at most 26.7 ps at TT; clock skew 79.7 ps; port registers within 19.8 ps (`clk`, limit 48.8) and 69.0 ps (`ctl_clk`, limit 97.7) at SS | sign-off clocks check |
+| Size | ceiling 100,000 cells | 76,342 after synthesis; 85,598 placed cells | 79,378 after synthesis (73,294 logic cells, 9,593 registers) | sign-off |
+| Outline and abstract | frozen 324.0 x 162.0 um; `views/echo_canceller.lef` | the same outline; the rebuilt abstract equals `views/echo_canceller.lef` | the same outline and pins; the abstract adds the RVTN and RVTP implant layers to its obstructions, and the rebuilt abstract equals `views/echo_canceller.lef` | sign-off rebuilt check |
 | Routing | signals on M1 to M7, no DRC | 0 router violations, LVS and the DRC deck pass | 0 router violations, LVS and the DRC deck pass | sign-off |
-| SLVT share | at most 25% of cells | 4.6% | 5.7% (4,873 of 85,596) | floorplan check |
-| Static IR drop | at most 3% per rail, aim 1.5% | 1.19% on VDD, 1.13% on VSS | 0.91% on VDD, 0.92% on VSS (6.38 and 6.45 mV) | sign-off |
-| Bit-exact against the model | every output | twelve runs | the same twelve runs of the locked bench | bench |
+| SLVT share | at most 25% of cells | 5.7% (4,873 of 85,596) | 3.7% (3,475 of 93,371); 61,351 logic cells on RVT | floorplan check, trim log |
+| Static IR drop | at most 3% per rail, aim 1.5% | 0.91% on VDD, 0.92% on VSS | 0.92% on VDD, 0.90% on VSS (6.44 and 6.31 mV) | sign-off |
+| Bit-exact against the model | every output | the twelve runs of the locked bench | the twelve runs of the locked bench | bench |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%; survivors 7, 96 and 99 | 96.7% and 90.0%; survivors 7, 96 and 99 | sign-off |
-| Line and branch coverage | 90% each | 99.6% and 98.0% | 99.6% and 98.0% (1,208 of 1,213 lines, 434 of 443 branches) | sign-off |
-| Scan | every chain shifts | 16 chains, longest 533 | 16 chains, longest 524 (652 shift cycles) | scan shift check |
+| Line and branch coverage | 90% each | 99.6% and 98.0% | 99.6% and 98.2% (1,221 of 1,226 lines, 439 of 447 branches) | sign-off |
+| Scan | every chain shifts | 16 chains, longest 524 | 16 chains, longest 630 (758 shift cycles), every chain shifts its pattern | scan shift check |
 | Hand-off views read back | every item | every item but the empty SRAM cell | every item but the empty SRAM cell | `make views-check` |
-| `make signoff`, empty build | under 4 hours | missed: 4.3 hours (both releases) | missed: 4 h 28 min on a 15-core machine, with the ECO keeping the routed database | run 17, run 20 |
+| Skew between `clk` and `ctl_clk` pins | none given | not measured | `ctl_clk` at most 18.9 ps after `clk` and 24.9 ps before it | `make crossing-skew` |
+| `make signoff`, empty build | under 4 hours | missed: 4 h 28 min | missed: far over 4 hours (4 h 27 min to the routed database, then the ECO 78 min, the trim 32 min, the views 12 min and sign-off 34 min) | run 20, run 23 |
 
 ## Status
 
-The RTL on main (after release 1.2's candidate d59409b) has no layout that
-has passed sign-off. Run 21 ([runs/21](runs/21-rtl-mends.rst)) and run 22
-([runs/22](runs/22-ungated-delay-line.rst)) were stopped at global route,
-where the coefficient updater's products missed setup by up to 118.8 and
-47.6 ps: they launched on the register tree and were captured on the
-canceller's gated branch. Commit 2d2b620 loads the updater's operands on the
-gated clock, so that those paths launch and capture on one branch. Run 23
-([runs/23](runs/23-operands-on-gated-clock.rst)) ran the flow of 2d2b620
-from an empty build: placement repair ended at 0.0 ps, the clock tree at
--0.4 ps with 92,725 cells and 43.3 ps of core_clk skew at slow, and global
-route with no overflow at +15.3 ps and hold at +17.7 ps. Routing ended with
-0 violations at -12.5 ps of setup (total -182 ps) and +9.8 ps of hold. The
-ECO, which this run needed, was stopped in its reroute, so the views,
-sign-off and the own checks of this RTL have not run.
+Release 1.3, the RTL on main, has a layout: run 23
+([runs/23](runs/23-operands-on-gated-clock.rst)). The updater's operands
+load on the canceller's gated clock (2d2b620), so that the coefficient
+updater's products launch and capture on one branch; runs 21 and 22
+([runs/21](runs/21-rtl-mends.rst), [runs/22](runs/22-ungated-delay-line.rst)),
+where they did not, were stopped at global route. Run 23 ran the flow from
+an empty build: placement repair ended at 0.0 ps, the clock tree at -0.4 ps
+with 43.3 ps of core_clk skew at slow, global route with no overflow at
++15.3 ps, routing with 0 violations at -12.5 ps, and the ECO at +22.9 ps of
+setup and +11.1 ps of hold on the routed extraction.
+
+Its first sign-off, at ff56b31 with `--release`, failed on two checks: the
+power goal (50.195 mW against 50.0) and the record, whose figures were
+release 1.2's. The threshold swap now puts on RVT every logic cell whose
+worst setup path has 100 ps to spare (883de24; the specification, Margins),
+61,351 cells, which took power to 49.79 mW with setup at +22.7 ps and hold
+at FF up to +14.2 ps. The record was renewed from that run
+(`--record`, whose only failure was the abstract's two new implant layers),
+and the abstract committed with them (0d1fab8).
+The project's own checks of that run (`make signoff` at 883de24) pass on
+the final database: the floorplan check (SLVT 3.7%, 16 chains with every
+scan flop in one), the scan shift through all 16 chains (9,593 flops, 758
+cycles) and the four-state reset check on the synthesized and final
+netlists. `make views-check` passes every item but the empty SRAM cell
+(`runs/23-views-check.txt`).
+
+Release 1.3 is signed off. Its sign-off at commit 0d1fab8, `signoff run
+signoff/echo_canceller.toml -j 12 --release` on run 23's build with the
+specification's locked files beside the clone, ended `SIGNOFF PASS
+echo_canceller: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with `lock`, `rebuilt`, `goals` (49.788 mW) and `record` among
+the passed checks.
 
 Function at the RTL on main, from `make function` at 61517ea: lock, design,
 bench (the twelve runs of the locked bench bit-exact, latency 4 cycles,
@@ -109,8 +133,8 @@ limit. Commit da34e45 holds every register clock pin to 60 ps of slew at the
 slow corner at global route and in the ECO; on run 20's databases it finds
 this pin and its two neighbours at global route and after routing, and one
 split buffer brings all three under the limit, routed globally at global
-route and on the placement estimate after routing. It has not
-run in a full flow; the next release run, of the RTL on main, carries it.
+route and on the placement estimate after routing. Run 23
+carries it, and its worst clock pin has 26.7 ps of slew at TT.
 
 What release 1.2 changed, from release 1.1:
 
@@ -138,17 +162,21 @@ What release 1.2 changed, from release 1.1:
 
 Open:
 
-* A signed-off layout of the RTL on main: run 23's ECO, threshold swap and
-  views, and `make signoff FLOW_SIGNOFF_ARGS=--release` in a fresh clone,
-  then the README's targets table, status and releases from that run. Run
-  23 lost 27.8 ps of setup from global route to routing, and its ECO added
-  132 useful skew buffers, with no limit on them in the flow.
+* Run 23's sign-off ran on its own build with `signoff run`, not with
+  `make signoff`: the abstract's content changed after placement had read
+  it (only its obstruction lines, which `flow/pins.tcl` does not read), so
+  `make` at 0d1fab8 would place and route the block again. A fresh clone at
+  0d1fab8 rebuilds the same flow inputs from RTL, but that rebuild has not
+  run.
+* Run 23 lost 27.8 ps of setup from global route to routing, and its ECO
+  added 132 useful skew buffers, with no limit on them in the flow; its
+  views check passes every port group all the same.
 * The hold repair at global route took about 75 minutes on one thread in
   run 23 for 6,397 endpoints under its 18 ps margin, most of them scan
-  inputs, which puts `make signoff` from an empty build further over its
-  4 hours.
-* The power of the ungated delay line of 1,601 flip-flops, estimated at 1 to
-  2 mW and not yet measured, against the 50.0 mW goal.
+  inputs, and `make signoff` from an empty build is far over its 4 hours.
+* Power has 0.21 mW of margin to the 50.0 mW goal. The delay line of 1,601
+  flip-flops takes 2.06 mW in its registers, nearly all clock pin energy,
+  since its data never toggles on the workload; it is not clock gated.
 * The case `abandonqueue`, which holds the accesses refused behind two
   abandoned ones, runs only as the width-8 extra bench of the mutants and
   coverage checks (`make function`), not in `make bench`; the control port's
@@ -159,32 +187,18 @@ Open:
 * A run of one tag that resumes long after any descriptor is never judged
   for timing, as the interface document gives it, although the canceller
   treats it as a new burst.
-* The integration notes give no figure yet for the skew between the `clk`
-  and `ctl_clk` pins that the top may leave; it is to be taken from the
-  slack of the paths between the two clocks at each corner in the sign-off
-  timing of the next signed-off run.
-* `make signoff` from an empty build took 4 h 28 min in run 20 against the
-  project's 4 hours, on a machine where synthesis of the same netlist took
-  311 s against run 19's 178 s. One configuration, and the ECO kept the
-  routed database, so no stage ran twice.
-* Routed setup came back 12.3 ps below the global-route estimate in run 20
-  (+15.2 to +2.9 ps; run 19: 35 ps). `make rc-compare` on run 20 reads the
-  fitted wire values of `flow/wire_rc.tcl` 9.7 ps short on the net delays
-  of a path on average (standard deviation 10.8 ps) and the clock arrivals
-  35 ps late; the values are not fitted again.
-* Where the ECO must repair setup, its useful skew can move the latest
-  register clock past the mean, as in run 19, where `make views-check`
-  failed on `ref_valid` setup in the slow model. Run 20 kept its routed
-  database and passes that item; no limit on the useful skew is in the flow.
-* The hold mend at global route did not act in runs 19 and 20, since the
-  repair reached its 18 ps margin in one call, so the cause of runs 14 and
-  17's stuck endpoint at `core_rst_n_q` is still not traced.
-* Hold at the `rst_n` port in run 20's timing models is +8.3 ps at slow and
-  +8.5 ps at fast, against +38.9 and +23.5 ps in release 1.1; why it fell
-  is not traced.
+* `make crossing-skew` reads the final database with the flow's Liberty
+  lists and sign-off's parasitics, not sign-off's own timing session; its
+  `ctl_clk` to `core_clk` hold figures equal sign-off's worst endpoint
+  slacks of that kind, and the other three directions have no such
+  endpoint figure in sign-off's tables to compare with.
+* `make rc-compare` was not run on run 23; in run 20 it read the fitted
+  wire values of `flow/wire_rc.tcl` 9.7 ps short on the net delays of a
+  path on average, and they are not fitted again.
+* The hold mend at global route did not act in runs 19, 20 and 23, since
+  the repair reached its 18 ps margin in one call, so the cause of runs 14
+  and 17's stuck endpoint at `core_rst_n_q` is still not traced.
 * `make views-check` fails, as in every release, on the empty SRAM cell.
-* Holding idle registers was not taken: it saves at most their switching
-  power (0.41 mW for all registers in release 1.1).
 * The sign-off command refuses `--record` and `--release` in one run.
 * Mutant 99 (a transpose slot loaded in idle cycles) survives, since no port
   or macro pin shows it; 7 is equivalent.
@@ -212,8 +226,11 @@ passes with the mutant in the sign-off's mutant check, `stall` among them.
 | 1.0 | 17ef35c (RTL 964ea4b) | run 15, flow from RTL | `SIGNOFF PASS echo_canceller` with `--release` |
 | 1.1 | 2b53787 | run 17, ECO on release 1.0's final database | `SIGNOFF PASS echo_canceller_access_bound` with `--release` |
 | 1.2 (candidate) | d59409b | run 20, flow from RTL | not signed off: run 20 ended `SIGNOFF FAIL` on `clocks` alone (one clock pin at 61.9 ps of slew at TT against 60) |
+| 1.3 | 0d1fab8 (flow to routing 2d2b620, trim and views 883de24) | run 23, flow from RTL | `SIGNOFF PASS echo_canceller` with `--release` (on run 23's build, not from an empty build at that commit) |
 
-Every release keeps the abstract `views/echo_canceller.lef`. You rebuild a
+Every release keeps the outline and pins of `views/echo_canceller.lef`;
+release 1.3's abstract adds the RVTN and RVTP implant layers to its
+obstructions. You rebuild a
 release from its own commit, in a clone with an empty build folder:
 
 ```
@@ -238,6 +255,13 @@ configuration, `signoff/echo_canceller.toml`, whose testbench equals the
 locked one, so with the locked files beside the clone every check, `lock`
 among them, judges as at release. Run 20 did so at d59409b.
 
+At 0d1fab8 the same two commands build release 1.3 from RTL. Run 23 did
+not run them from an empty build at that commit: it built at 2d2b620 to
+the routed database and reached 0d1fab8 through commits that leave the
+earlier stages' inputs unchanged but for the abstract's new obstruction
+lines, and ran sign-off with `signoff run signoff/echo_canceller.toml -j 12
+--release` on that build (Status, Open).
+
 ## Using the repository
 
 Tools that the project needs: the sign-off command `signoff` (the project's
@@ -259,6 +283,7 @@ NumPy, and the ASAP7 kit of the flow's platform. `.ci/run` installs the rest.
 | `make rc-compare` | global-route estimate against the routed extraction, as RST tables |
 | `make clock-slew` | lists the register clock pins over the flow's clock slew limit at slow on the routed (or, with `CLOCK_SLEW_STAGE=global_route`, the global route) database and fails on any; `CLOCK_SLEW_SPLIT=1` splits them as the ECO does and lists them again on the estimate |
 | `make views-check`, `make views-check-fails` | reads the hand-off views back as a top would, and shows the check failing on damaged copies |
+| `make crossing-skew` | the skew that the top may leave between the `clk` and `ctl_clk` pins, from the worst setup and hold slack each way between the two clocks at each corner, on the final database with sign-off's parasitics; fails where a corner leaves none or an input is missing |
 | `make pin-map` | the LEF's signal pins by edge, layer and port group, as an RST table; fails on a pin off the die edge |
 | `make pictures` | the routed layout, congestion and IR drop pictures of the last run |
 | `python3 model/gen_cases.py` | writes the bench's cases in `tests/cases/`, which are committed |
@@ -268,7 +293,7 @@ Build results go to `build/`, which is not part of the repository.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | release 1.0's LEF abstract, which every release must keep |
+| `views/` | the LEF abstract, whose outline and pins every release keeps (release 1.3 adds two implant layers to its obstructions) |
 | `rtl/` | SystemVerilog, one module per file; `twiddle_rom.svh` is generated |
 | `model/` | bit-exact model, bank check, channel and convergence tests, case generator |
 | `tb/`, `tests/` | the testbench and the project's SRAM model; generated cases; unit benches |
