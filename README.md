@@ -106,12 +106,13 @@ cycles) and the four-state reset check on the synthesized and final
 netlists. `make views-check` passes every item but the empty SRAM cell
 (`runs/23-views-check.txt`).
 
-Release 1.3 is signed off. Its sign-off at commit 0d1fab8, `signoff run
-signoff/echo_canceller.toml -j 12 --release` on run 23's build with the
-specification's locked files beside the clone, ended `SIGNOFF PASS
-echo_canceller: 30 passed; not applicable: frozen, antenna, levels,
-faults`, with `lock`, `rebuilt`, `goals` (49.788 mW) and `record` among
-the passed checks.
+Release 1.3 is not signed off: its sign-off passed on run 23's build, and
+no `make signoff` from a clean checkout at its commit has run. Its sign-off
+at commit 0d1fab8, `signoff run signoff/echo_canceller.toml -j 12
+--release` on run 23's build with the specification's locked files beside
+the clone, ended `SIGNOFF PASS echo_canceller: 30 passed; not applicable:
+frozen, antenna, levels, faults`, with `lock`, `rebuilt`, `goals` (49.788
+mW) and `record` among the passed checks.
 
 Function at the RTL on main, from `make function` at 61517ea: lock, design,
 bench (the twelve runs of the locked bench bit-exact, latency 4 cycles,
@@ -226,7 +227,7 @@ passes with the mutant in the sign-off's mutant check, `stall` among them.
 | 1.0 | 17ef35c (RTL 964ea4b) | run 15, flow from RTL | `SIGNOFF PASS echo_canceller` with `--release` |
 | 1.1 | 2b53787 | run 17, ECO on release 1.0's final database | `SIGNOFF PASS echo_canceller_access_bound` with `--release` |
 | 1.2 (candidate) | d59409b | run 20, flow from RTL | not signed off: run 20 ended `SIGNOFF FAIL` on `clocks` alone (one clock pin at 61.9 ps of slew at TT against 60) |
-| 1.3 | 0d1fab8 (flow to routing 2d2b620, trim and views 883de24) | run 23, flow from RTL | `SIGNOFF PASS echo_canceller` with `--release` (on run 23's build, not from an empty build at that commit) |
+| 1.3 | 0d1fab8 (flow to routing 2d2b620, trim and views 883de24) | run 23, flow from RTL | not signed off: `SIGNOFF PASS echo_canceller` with `--release` (on run 23's build, not from an empty build at that commit) |
 
 Every release keeps the outline and pins of `views/echo_canceller.lef`;
 release 1.3's abstract adds the RVTN and RVTP implant layers to its
